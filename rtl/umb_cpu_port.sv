@@ -1,0 +1,517 @@
+// CPU port of the crossbar with its read tracking and response reordering.
+module umb_cpu_port
+  import umb_pkg::*;
+#(
+  parameter int PORT = 0
+) (
+  input  logic                                  clk,
+  input  logic                                  rst,
+  input  logic                                  scan_en,
+
+  // REQ_IN
+  input  logic                                  req_in_valid,
+  input  logic [FLIT_BITS-1:0]                  req_in_data,
+  output logic                                  req_in_ready,
+
+  // RSP_IN
+  input  logic                                  rsp_in_valid,
+  input  logic [FLIT_BITS-1:0]                  rsp_in_data,
+  input  logic [TAG_BITS-1:0]                   rsp_in_tag,
+  input  logic                                  rsp_in_err,
+  output logic                                  rsp_in_ready,
+
+  // REQ_OUT
+  output logic                                  req_out_valid,
+  output logic [FLIT_BITS-1:0]                  req_out_data,
+  input  logic                                  req_out_ready,
+
+  // RSP_OUT
+  output logic                                  rsp_out_valid,
+  output logic [FLIT_BITS-1:0]                  rsp_out_data,
+  output logic                                  rsp_out_err,
+  input  logic                                  rsp_out_ready,
+
+  // WINDOWS AND STATUS
+  input  logic [WINDOWS-1:0][PAGE_BITS-1:0]     win_low,
+  input  logic [WINDOWS-1:0][PAGE_BITS-1:0]     win_high,
+  input  logic [WINDOWS-1:0][3:0]               win_ctrl,
+  output logic                                  miss_read,
+  output logic                                  miss_write,
+
+  // SWITCH ALLOCATOR
+  output logic [VCS-1:0]                        head_valid,
+  output logic [VCS-1:0][2:0]                   head_dest,
+  output logic [VCS-1:0][1:0]                   head_vc,
+  output logic [VCS-1:0]                        head_first,
+  output logic [VCS-1:0]                        head_last,
+  input  logic [VCS-1:0]                        grant,
+  output logic [VCS-1:0]                        credit_return,
+
+  // CROSSBAR
+  output logic                                  xin_valid,
+  output flit_t                                 xin_flit,
+  input  logic                                  out_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  flit_t                                 out_flit           // dest, head and tail are not needed here
+  /* verilator lint_on UNUSEDSIGNAL */
+);
+
+  localparam int SLOT_BITS = $clog2(ROB_SLOTS);
+  localparam int SPARES = REQ_OUT_DEPTH - 1;           // req_out queue entries behind the output register
+  localparam int SPARE_BITS = SPARES > 1 ? $clog2(SPARES) : 1;
+
+  // REQ_IN STAGE
+  // Two entries behind a registered ready keep one flit per cycle. The ready register is
+  // cleared by reset, so it stays low in the first cycle after reset as well. It is also
+  // masked by the reset flop, because the first reset edge would otherwise drop a flit taken
+  // in the cycle before it.
+  logic req_ready;
+  logic req_push;
+  logic req_pop;
+  logic req_head_valid;
+  logic req_spare_valid;
+  logic [FLIT_BITS-1:0] req_head_data;
+  logic [FLIT_BITS-1:0] req_spare_data;
+  logic req_load_head;
+  logic req_load_spare;
+  logic [1:0] req_stored;
+  logic [1:0] req_stored_next;
+  logic req_head_clk;
+  logic req_spare_clk;
+
+  assign req_in_ready = req_ready && !rst;
+  assign req_push = req_in_valid && req_in_ready;
+  assign req_load_head = (req_push && (!req_head_valid || (req_pop && !req_spare_valid)))
+                      || (req_pop && req_spare_valid);
+  assign req_load_spare = req_push && req_head_valid && (!req_pop || req_spare_valid);
+  assign req_stored = 2'(req_head_valid) + 2'(req_spare_valid);
+  assign req_stored_next = req_stored + 2'(req_push) - 2'(req_pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      req_head_valid <= 1'b0;
+      req_spare_valid <= 1'b0;
+      req_ready <= 1'b0;
+    end else begin
+      req_head_valid <= req_stored_next != 2'd0;
+      req_spare_valid <= req_stored_next == 2'd2;
+      req_ready <= req_stored_next != 2'd2;
+    end
+  end
+
+  umb_clock_gate u_req_head_gate (
+    .clk         (clk),
+    .enable      (req_load_head || rst),
+    .test_enable (scan_en),
+    .gated_clk   (req_head_clk)
+  );
+
+  umb_clock_gate u_req_spare_gate (
+    .clk         (clk),
+    .enable      (req_load_spare || rst),
+    .test_enable (scan_en),
+    .gated_clk   (req_spare_clk)
+  );
+
+  // Stage data is qualified by the valid bits and has no reset.
+  always_ff @(posedge req_head_clk) begin
+    req_head_data <= req_spare_valid ? req_spare_data : req_in_data;
+  end
+
+  always_ff @(posedge req_spare_clk) begin
+    req_spare_data <= req_in_data;
+  end
+
+  // RSP_IN STAGE
+  localparam int RSP_BITS = FLIT_BITS + TAG_BITS + 1;
+
+  logic rsp_ready;
+  logic rsp_push;
+  logic rsp_pop;
+  logic rsp_head_valid;
+  logic rsp_spare_valid;
+  logic [RSP_BITS-1:0] rsp_in_word;
+  logic [RSP_BITS-1:0] rsp_head_word;
+  logic [RSP_BITS-1:0] rsp_spare_word;
+  logic rsp_load_head;
+  logic rsp_load_spare;
+  logic [1:0] rsp_stored;
+  logic [1:0] rsp_stored_next;
+  logic rsp_head_clk;
+  logic rsp_spare_clk;
+
+  assign rsp_in_word = {rsp_in_err, rsp_in_tag, rsp_in_data};
+  assign rsp_in_ready = rsp_ready && !rst;
+  assign rsp_push = rsp_in_valid && rsp_in_ready;
+  assign rsp_load_head = (rsp_push && (!rsp_head_valid || (rsp_pop && !rsp_spare_valid)))
+                      || (rsp_pop && rsp_spare_valid);
+  assign rsp_load_spare = rsp_push && rsp_head_valid && (!rsp_pop || rsp_spare_valid);
+  assign rsp_stored = 2'(rsp_head_valid) + 2'(rsp_spare_valid);
+  assign rsp_stored_next = rsp_stored + 2'(rsp_push) - 2'(rsp_pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rsp_head_valid <= 1'b0;
+      rsp_spare_valid <= 1'b0;
+      rsp_ready <= 1'b0;
+    end else begin
+      rsp_head_valid <= rsp_stored_next != 2'd0;
+      rsp_spare_valid <= rsp_stored_next == 2'd2;
+      rsp_ready <= rsp_stored_next != 2'd2;
+    end
+  end
+
+  umb_clock_gate u_rsp_head_gate (
+    .clk         (clk),
+    .enable      (rsp_load_head || rst),
+    .test_enable (scan_en),
+    .gated_clk   (rsp_head_clk)
+  );
+
+  umb_clock_gate u_rsp_spare_gate (
+    .clk         (clk),
+    .enable      (rsp_load_spare || rst),
+    .test_enable (scan_en),
+    .gated_clk   (rsp_spare_clk)
+  );
+
+  always_ff @(posedge rsp_head_clk) begin
+    rsp_head_word <= rsp_spare_valid ? rsp_spare_word : rsp_in_word;
+  end
+
+  always_ff @(posedge rsp_spare_clk) begin
+    rsp_spare_word <= rsp_in_word;
+  end
+
+  // READ ADMISSION
+  // A read header waits at the head of the req_in stage until the table has an entry and the
+  // reorder buffer has its line slots. Every other command carries data flits like a write.
+  header_t req_header;
+  logic [4:0] data_left;
+  logic req_is_header;
+  logic req_is_read;
+  logic [2:0] read_slots;
+  logic [1:0] read_size;
+  logic stt_free_any;
+  logic [STT_INDEX_BITS-1:0] stt_free_index;
+  logic [3:0] slots_enough;
+  logic [SLOT_BITS-1:0] reserve_base;
+  logic admit;
+
+  assign req_header = header_t'(req_head_data);
+  assign req_is_read = req_is_header && req_header.command == CMD_READ;
+  assign read_slots = line_slots(req_header.length);
+  assign read_size = 2'(read_slots - 3'd1);
+  assign admit = !req_is_read || (stt_free_any && slots_enough[read_size]);
+
+  // req_is_header is kept as a flop beside the count because it heads the admission path.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      data_left <= '0;
+      req_is_header <= 1'b1;
+    end else if (req_pop) begin
+      if (!req_is_header) begin
+        data_left <= data_left - 5'd1;
+        req_is_header <= data_left == 5'd1;
+      end else if (!req_is_read) begin
+        data_left <= data_flits(req_header.length);
+        req_is_header <= 1'b0;
+      end
+    end
+  end
+
+  // REGION SPACE
+  // Counts drop when the route register shows a flit's region, so a flit needs room for two,
+  // itself and the one that may sit in the route register. A request checks both request
+  // regions because its own is known only after the window compare.
+  logic route_valid;
+  logic [1:0] route_region;
+  flit_t route_flit;
+  logic [VCS-1:0] freed;
+  logic [5:0] region_free [VCS];
+  logic [VCS-1:0] region_room;
+
+  for (genvar v = 0; v < VCS; v++) begin : g_region
+    localparam int FLITS = v == VC_RSP ? VC0_FLITS : v == VC_FAST ? VC1_FLITS : VC2_FLITS;
+
+    logic taken;
+
+    assign taken = route_valid && route_region == 2'(v);
+    assign region_room[v] = region_free[v] >= 6'd2;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        region_free[v] <= 6'(FLITS);
+      end else if (taken && !freed[v]) begin
+        region_free[v] <= region_free[v] - 6'd1;
+      end else if (freed[v] && !taken) begin
+        region_free[v] <= region_free[v] + 6'd1;
+      end
+    end
+  end
+
+  // BUFFER WRITE ARBITRATION
+  logic req_candidate;
+  logic rsp_candidate;
+  logic prefer_rsp;
+  logic grant_req;
+  logic grant_rsp;
+
+  assign req_candidate = req_head_valid && admit && region_room[VC_FAST] && region_room[VC_SLOW];
+  assign rsp_candidate = rsp_head_valid && region_room[VC_RSP];
+  assign grant_rsp = rsp_candidate && (!req_candidate || prefer_rsp);
+  assign grant_req = req_candidate && !grant_rsp;
+  assign req_pop = grant_req;
+  assign rsp_pop = grant_rsp;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prefer_rsp <= 1'b0;
+    end else if (grant_req) begin
+      prefer_rsp <= 1'b1;
+    end else if (grant_rsp) begin
+      prefer_rsp <= 1'b0;
+    end
+  end
+
+  // ROUTE INPUT
+  header_t req_tagged;
+  logic [FLIT_BITS-1:0] route_in_data;
+
+  // table index as the tag id
+  always_comb begin
+    req_tagged = req_header;
+    if (req_is_read) begin
+      req_tagged.tag[4:0] = 5'(stt_free_index);
+    end
+  end
+
+  assign route_in_data = grant_rsp ? rsp_head_word[FLIT_BITS-1:0] : FLIT_BITS'(req_tagged);
+
+  logic route_miss_read;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic route_dropped;                                 // region counts follow the route register instead
+  logic [4:0] read_miss_id;                            // only the table index bits are used
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  umb_route #(
+    .PORT (PORT),
+    .LINK (1'b0)
+  ) u_route (
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .in_valid     (grant_req || grant_rsp),
+    .in_data      (route_in_data),
+    .in_tag       (rsp_head_word[FLIT_BITS +: TAG_BITS]),
+    .in_err       (rsp_head_word[RSP_BITS-1]),
+    .in_response  (grant_rsp),
+    .in_vc        (2'd0),
+    .win_low      (win_low),
+    .win_high     (win_high),
+    .win_ctrl     (win_ctrl),
+    .out_valid    (route_valid),
+    .out_region   (route_region),
+    .out_flit     (route_flit),
+    .out_dropped  (route_dropped),
+    .miss_read    (route_miss_read),
+    .miss_write   (miss_write),
+    .read_miss_id (read_miss_id)
+  );
+
+  assign miss_read = route_miss_read;
+
+  // INPUT BUFFER
+  umb_input_buffer #(
+    .PORT (PORT),
+    .LINK (1'b0)
+  ) u_buffer (
+    .clk        (clk),
+    .rst        (rst),
+    .scan_en    (scan_en),
+    .wr_valid   (route_valid),
+    .wr_region  (route_region),
+    .wr_flit    (route_flit),
+    .head_valid (head_valid),
+    .head_dest  (head_dest),
+    .head_vc    (head_vc),
+    .head_first (head_first),
+    .head_last  (head_last),
+    .grant      (grant),
+    .xin_valid  (xin_valid),
+    .xin_flit   (xin_flit),
+    .freed      (freed)
+  );
+
+  // SPLIT TABLE AND REORDER BUFFER
+  logic alloc_valid;
+  logic fill_valid;
+  logic [STT_INDEX_BITS-1:0] fill_index;
+  logic fill_accept;
+  logic fill_entry_valid;
+  logic [SLOT_BITS-1:0] fill_base;
+  logic [4:0] fill_count;
+  logic stt_head_valid;
+  logic [STT_INDEX_BITS-1:0] stt_head_index;
+  logic [4:0] stt_head_length;
+  logic [SLOT_BITS-1:0] stt_head_base;
+  logic [4:0] stt_head_count;
+  logic stt_head_err;
+  logic stt_head_miss;
+  logic stt_head_done;
+
+  assign alloc_valid = grant_req && req_is_read;
+  assign fill_valid = out_valid && out_flit.vc == 2'(VC_RSP);
+  assign fill_index = out_flit.tag[STT_INDEX_BITS-1:0];
+
+  umb_split_table u_table (
+    .clk              (clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .free_any         (stt_free_any),
+    .free_index       (stt_free_index),
+    .alloc_valid      (alloc_valid),
+    .alloc_length     (req_header.length),
+    .alloc_base       (reserve_base),
+    .miss_valid       (route_miss_read),
+    .miss_index       (read_miss_id[STT_INDEX_BITS-1:0]),
+    .fill_index       (fill_index),
+    .fill_entry_valid (fill_entry_valid),
+    .fill_base        (fill_base),
+    .fill_count       (fill_count),
+    .fill_valid       (fill_accept),
+    .fill_err         (out_flit.err),
+    .head_valid       (stt_head_valid),
+    .head_index       (stt_head_index),
+    .head_length      (stt_head_length),
+    .head_base        (stt_head_base),
+    .head_count       (stt_head_count),
+    .head_err         (stt_head_err),
+    .head_miss        (stt_head_miss),
+    .head_done        (stt_head_done)
+  );
+
+  umb_reorder_buffer u_reorder (
+    .clk              (clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .slots_enough     (slots_enough),
+    .reserve_base     (reserve_base),
+    .reserve_valid    (alloc_valid),
+    .reserve_slots    (read_slots),
+    .fill_valid       (fill_valid),
+    .fill_index       (fill_index),
+    .fill_data        (out_flit.data),
+    .fill_err         (out_flit.err),
+    .fill_entry_valid (fill_entry_valid),
+    .fill_base        (fill_base),
+    .fill_count       (fill_count),
+    .fill_accept      (fill_accept),
+    .head_valid       (stt_head_valid),
+    .head_index       (stt_head_index),
+    .head_length      (stt_head_length),
+    .head_base        (stt_head_base),
+    .head_count       (stt_head_count),
+    .head_err         (stt_head_err),
+    .head_miss        (stt_head_miss),
+    .head_done        (stt_head_done),
+    .rsp_out_valid    (rsp_out_valid),
+    .rsp_out_data     (rsp_out_data),
+    .rsp_out_err      (rsp_out_err),
+    .rsp_out_ready    (rsp_out_ready)
+  );
+
+  // REQ_OUT QUEUE
+  // The output register is the head of the queue and takes an arriving flit directly when
+  // nothing waits. The allocator holds one credit per entry, so the queue never overflows.
+  logic egress_arrival;
+  logic egress_pop;
+  logic egress_open;
+  logic egress_spare_to_head;
+  logic egress_load_head;
+  logic egress_load_spare;
+  logic [FLIT_BITS-1:0] egress_spare [SPARES];
+  logic [SPARE_BITS-1:0] egress_read;
+  logic [SPARE_BITS-1:0] egress_write;
+  logic [SPARE_BITS:0] egress_count;
+  logic egress_head_clk;
+
+  assign egress_arrival = out_valid && out_flit.vc != 2'(VC_RSP);
+  assign egress_pop = req_out_valid && req_out_ready;
+  assign egress_open = !req_out_valid || egress_pop;
+  assign egress_spare_to_head = egress_open && egress_count != '0;
+  assign egress_load_head = egress_spare_to_head || (egress_open && egress_arrival);
+  assign egress_load_spare = egress_arrival && !(egress_open && egress_count == '0);
+
+  // Each pop returns one credit of the req_out pool in the same cycle. A registered pulse
+  // would add a cycle to the credit loop, and REQ_OUT_DEPTH entries would then no longer
+  // cover it at one flit per cycle.
+  assign credit_return = {1'b0, egress_pop, 1'b0};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      req_out_valid <= 1'b0;
+    end else if (egress_load_head) begin
+      req_out_valid <= 1'b1;
+    end else if (egress_pop) begin
+      req_out_valid <= 1'b0;
+    end
+  end
+
+  umb_clock_gate u_egress_head_gate (
+    .clk         (clk),
+    .enable      (egress_load_head || rst),
+    .test_enable (scan_en),
+    .gated_clk   (egress_head_clk)
+  );
+
+  always_ff @(posedge egress_head_clk) begin
+    if (egress_spare_to_head) begin
+      req_out_data <= egress_spare[egress_read];
+    end else begin
+      req_out_data <= out_flit.data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      egress_read <= '0;
+      egress_write <= '0;
+      egress_count <= '0;
+    end else begin
+      if (egress_spare_to_head) begin
+        egress_read <= egress_read == SPARE_BITS'(SPARES - 1) ? '0 : egress_read + 1'b1;
+      end
+      if (egress_load_spare) begin
+        egress_write <= egress_write == SPARE_BITS'(SPARES - 1) ? '0 : egress_write + 1'b1;
+      end
+      if (egress_load_spare && !egress_spare_to_head) begin
+        egress_count <= egress_count + 1'b1;
+      end else if (egress_spare_to_head && !egress_load_spare) begin
+        egress_count <= egress_count - 1'b1;
+      end
+    end
+  end
+
+  for (genvar s = 0; s < SPARES; s++) begin : g_egress
+    logic spare_clk;
+    logic spare_load;
+    logic [FLIT_BITS-1:0] data;
+
+    assign spare_load = egress_load_spare && egress_write == SPARE_BITS'(s);
+
+    umb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (spare_load || rst),
+      .test_enable (scan_en),
+      .gated_clk   (spare_clk)
+    );
+
+    always_ff @(posedge spare_clk) begin
+      data <= out_flit.data;
+    end
+
+    assign egress_spare[s] = data;
+  end
+
+endmodule
