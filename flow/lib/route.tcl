@@ -1,0 +1,44 @@
+set reports $build_dir/reports
+file mkdir $reports
+
+# LAYERS
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+
+# GLOBAL ROUTE
+global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+
+# TIMING AT GLOBAL ROUTE
+estimate_parasitics -global_routing
+report_stage 5_1_grt_before_repair
+set_dont_use $dont_use_cells
+repair_design
+repair_timing -setup -repair_tns 100
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 5
+set_dont_use $dont_use_cells
+
+# Repaired cells are legalised and their nets routed again.
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+report_stage 5_1_grt
+
+# ANTENNAS
+# The kit's LEF has no antenna rules and no diode cell, so this repair finds nothing to do
+# unless the technology LEF changes.
+repair_antennas -iterations 5
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/5_route.drc.rpt -output_maze $reports/5_route.maze.log \
+  -drc_report_iter_step 10 -verbose 1
+check_antennas -report_file $reports/5_route.antenna.txt
+
+set handle [open $reports/5_route.drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
+puts "route: $violations DRC violations after detailed route"
+
+save_stage 5_route
