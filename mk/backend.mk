@@ -1,5 +1,8 @@
 .PHONY: cts route finish gds port_skew
 
+# This file is read before flow.mk, and the targets below name its build folder.
+BUILD_DIR ?= build/$(DESIGN)
+
 # The detailed router's result depends on its thread count, so the route stage always
 # runs with the same number, whatever THREADS says.
 ROUTE_THREADS := 8

@@ -1,11 +1,12 @@
 DESIGN ?= umbrail_xbar
 THREADS ?= 4
+SLVT_LIMIT ?= 20
 YOSYS ?= yosys
 OPENROAD ?= openroad
 BUILD_DIR := build/$(DESIGN)
 SETUP := flow/$(DESIGN)/setup.tcl
 
-.PHONY: synth floorplan gplace place slvt_share FORCE
+.PHONY: synth floorplan gplace place slvt-share FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -60,7 +61,7 @@ $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.sig
 	@mkdir -p $(BUILD_DIR)/logs
 	$(YOSYS) -q -l $(BUILD_DIR)/logs/1_synth.log -c flow/synth.tcl
 	@grep "Chip area" $(BUILD_DIR)/reports/1_synth.stat.txt
-	python3 scripts/slvt_share.py $@ 20
+	python3 scripts/slvt_share.py $@ $(SLVT_LIMIT)
 
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.sig
 	$(call openroad_stage,2_floorplan,'load_netlist' 'source flow/lib/floorplan.tcl')
@@ -72,5 +73,5 @@ $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_place.sig
 	$(call openroad_stage,3_place,'load_stage 3_1_gplace' 'set place_step detail' 'source flow/lib/place.tcl')
 
 # CHECKS
-slvt_share: $(BUILD_DIR)/1_synth.v
-	python3 scripts/slvt_share.py $< 20
+slvt-share: $(BUILD_DIR)/1_synth.v
+	python3 scripts/slvt_share.py $< $(SLVT_LIMIT)

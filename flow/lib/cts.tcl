@@ -21,7 +21,14 @@ dict for {macro host} $macro_clock_hosts {
   if {[llength $branch] != 1} {
     error "cts.tcl: the leaf of $host is not driven by a tree buffer"
   }
-  set pins [get_pins [lmap name $macro_clock_pins { string cat $macro / $name }]]
+  set pins {}
+  foreach name $macro_clock_pins {
+    set pin [get_pins -of_objects [get_cells $macro] -filter "lib_pin_name == $name"]
+    if {$pin eq ""} {
+      error "cts.tcl: no pin $name on $macro"
+    }
+    lappend pins $pin
+  }
   foreach pin $pins {
     connect_pin $branch $pin
   }

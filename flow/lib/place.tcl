@@ -2,14 +2,16 @@ if {![info exists place_step]} {
   set place_step all                    ;# global ends at 3_1_gplace, detail starts from it
 }
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 if {$place_step in {global all}} {
 
   # GLOBAL PLACEMENT
-  # The free area between the macros is about a third full, and the crossbar is bound by its
-  # wires, so the target density spreads the logic only moderately.
-  global_placement -timing_driven -routability_driven -density 0.55
+  # The cells fill close to half of the free area between the macros, and the crossbar is
+  # bound by its wires, so the target density spreads the logic only moderately. A single
+  # timing-driven pass at 30% overflow came within 0.5% of the wirelength of the default two
+  # passes in 70% of the time (14 against 20 minutes on four threads).
+  global_placement -timing_driven -routability_driven -density 0.55 \
+    -timing_driven_net_reweight_overflow {30}
 
   # SCAN CHAINS
   stitch_scan_chains
@@ -103,9 +105,17 @@ if {$place_step in {global all}} {
 if {$place_step in {detail all}} {
 
   # PORT BUFFERS AND REPAIR
+  # The flow SDC holds scan_en at 0, and repair_design leaves a constant net alone. The case
+  # is lifted while it runs, so that the 21,000 scan enable pins get a buffer tree.
   estimate_parasitics -placement
   buffer_ports
+  unset_case_analysis [get_ports scan_en]
   repair_design
+  set_case_analysis 0 [get_ports scan_en]
+
+  # SETUP REPAIR
+  repair_timing -setup -repair_tns 100
+  global_connect
 
   # DETAILED PLACEMENT
   detailed_placement

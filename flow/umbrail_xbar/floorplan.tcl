@@ -255,10 +255,10 @@ foreach {bus side} {pt_in west pt_out east} {
   }
 }
 
-# The power grid leaves M6 free of straps across the rows in the two pass-through bands.
+# The power grid frees M6 tracks for the bus across the macro rows at the pins' heights.
 set pass_through_bands [list \
-  [list [expr {$pass_north - 143 * $west_east_pitch - 0.5}] [expr {$pass_north + 0.5}]] \
-  [list [expr {$pass_south - 143 * $west_east_pitch - 0.5}] [expr {$pass_south + 0.5}]]]
+  [list [expr {$pass_north - 143 * $west_east_pitch}] $pass_north] \
+  [list [expr {$pass_south - 143 * $west_east_pitch}] $pass_south]]
 
 foreach bterm [$block getBTerms] {
   if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {

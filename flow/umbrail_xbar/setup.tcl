@@ -12,23 +12,17 @@ set site asap7sc7p5t
 # CONSTRAINTS
 # The flow times the functional mode, whose SI arcs stay live, so hold repair covers the shift paths too.
 set flow_sdc constraints/umbrail_xbar_func.sdc
-set mode_sdc {
-  func  constraints/umbrail_xbar_func.sdc
-  shift constraints/umbrail_xbar_shift.sdc
-}
 
 # CORNERS
 set corners {
   slow    SS
   fast    FF
 }
-set typical_corner TT
 
 # THRESHOLD VOLTAGES
 # RVT stays in the set because every SDC drives its inputs from BUFx4_ASAP7_75t_R.
 set vt_list {RVT LVT}
 set flop_vt LVT
-set slvt_limit_pct 20
 
 # CELLS
 set dont_use_cells {
@@ -42,7 +36,6 @@ set dont_use_cells {
   DHL*
   DLL*
 }
-set flop_cell DFFHQNx1_ASAP7_75t_L
 set tap_cell TAPCELL_ASAP7_75t_R
 set tie_cells {TIEHIx1_ASAP7_75t_R H TIELOx1_ASAP7_75t_R L}
 set buffer_cell BUFx2_ASAP7_75t_R
@@ -59,7 +52,6 @@ set fill_cells {
 # MACROS
 # Only a typical Liberty view exists, so every corner reads it.
 set macro_master fakeregfile_128x64
-set macro_pattern *u_macro
 set macro_lef $platform_dir/lef/fakeregfile_128x64.lef
 set macro_lib $platform_dir/lib/NLDM/fakeregfile_128x64.lib
 
@@ -72,14 +64,14 @@ set abc_load_ff 4
 set core_utilization 46
 set core_aspect_ratio [expr {2.0 / 3.0}]  ;# height over width, a 3:2 outline
 
-# ROUTING
-# M1 carries only the cell pins and rails, and M8 and M9 carry the power mesh.
-set signal_layers {M2 M7}
-set clock_layers {M4 M7}
-set power_layers {M8 M9}
-
 # SCAN
 set scan_chains 8
 set scan_register_chain 7                ;# holds exactly the reg_clk flops
 set scan_chain_file $build_dir/scan_chains.txt
 set synchroniser_first_stage *.meta_reg
+
+# ROUTING
+# M1 carries only the cell pins and rails, and M8 and M9 carry the power mesh.
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set power_layers {M8 M9}

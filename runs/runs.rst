@@ -1,0 +1,15 @@
+Runs
+====
+
+Every run of the flow that decided something, newest last. Timing is at the
+slow corner (SS, 0.63 V, 100 C) with the func SDC, 5% OCV and 36.6 ps setup
+uncertainty unless a row says otherwise. Hold is read at the fast corner.
+Area is standard cells and macros over the core.
+
+==== ======== ============ ========== ========= ========= ======== ===== =========== ===================
+Run  Commit   Stage        WNS (ps)   TNS (ns)  Hold (ps) Overflow DRC   Area (um2)  Record
+==== ======== ============ ========== ========= ========= ======== ===== =========== ===================
+1    8668d67  place        -240.6     -109.5    -12.8     n/r      n/r   19,536      `r01_first_place`
+==== ======== ============ ========== ========= ========= ======== ===== =========== ===================
+
+n/r: not reached or not read in that run.
