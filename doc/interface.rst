@@ -218,7 +218,9 @@ where valid and ready are both high.
   another packet appears on that ``req_out`` before the last flit of this one.
 * A read at ``req_in`` needs a free STT entry and ``line_slots(length)`` free
   line slots of the reorder buffer (32 slots). Until it has them, the port
-  stops taking flits at ``req_in``.
+  stops taking flits at ``req_in``. A line slot is free again once its flits
+  have left the buffer's macros for the ``rsp_out`` queue (three flits), so the
+  reads taken and not yet finished at ``rsp_out`` can hold up to 35 slots.
 
 Link channels
 ~~~~~~~~~~~~~
@@ -265,8 +267,14 @@ side shows its counter state as a live level.
 * The partner must return its allotment on ``L_out_credit`` in the same way,
   and must not pulse a bit of ``L_out_credit`` at an edge at which
   ``L_out_live`` is low.
-* The partner's ``L_in_live`` may fall only while ``core_rst_n`` is also low.
-  The link partners and CPU link controllers are reset together with the core.
+* The partner's ``L_in_live`` may fall only while ``core_rst_n`` is also low,
+  and it must be low before ``core_rst_n`` is released. The link partners and
+  CPU link controllers are reset together with the core. A partner that
+  entered its reset only after ours had ended would see our allotment while
+  its counters were still running, and lose it in its own reset.
+* Credits freed while the allotment is still being returned are added to it.
+  The receiver keeps one count of owed credits per VC and sends at most one
+  pulse per VC per cycle.
 
 A link is therefore safe whichever side leaves reset first. When both live
 levels are high and both allotments have been returned, the partner holds 48,
