@@ -21,24 +21,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.2195, "target_ns": 1.2195},
-    {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.2195,
+      "target_ns": 1.2195
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "umbrail_xbar_tb",
-    "files": ["tb/umbrail_xbar_tb.sv"],
+    "files": [
+      "tb/umb_tb_pkg.sv",
+      "tb/umb_ref_model.sv",
+      "tb/umb_cpu_partner.sv",
+      "tb/umb_link_partner.sv",
+      "tb/umbrail_xbar_tb.sv"
+    ],
     "inc": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=directed"]
+    "plusargs": [
+      "+test=directed",
+      "+test=workload",
+      "+test=permutation",
+      "+test=latency",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=misses",
+      "+test=credits",
+      "+test=reg_traffic",
+      "+test=four_readers",
+      "+test=req_out_stall"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": null,
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/umbrail_xbar/setup.tcl", "sdc": ["constraints/umbrail_xbar_func.sdc"]},
+  "flow": {
+    "config": "flow/umbrail_xbar/setup.tcl",
+    "sdc": [
+      "constraints/umbrail_xbar_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": ["Design and Implementation of the Godson-2E Multiprocessor Chipset"]}
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Design and Implementation of the Godson-2E Multiprocessor Chipset"
+    ]
+  }
 }

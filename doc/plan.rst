@@ -151,19 +151,21 @@ Sizes and outline
 -----------------
 
 The outline is a 3:2 rectangle (width to height) at 46% utilization of cells
-and macros over the core. The macro area is fixed. The cell area is a planning
-estimate until the first synthesis, and the outline will be set from it.
+and macros over the core. The macro area is fixed. The cell area was a planning
+estimate until the first synthesis, and the outline is now set from the
+synthesized and scan-swapped area (run 1 in ``runs/``).
 
 =================================== ==========================================
 Item                                Value
 =================================== ==========================================
 Macros (``fakeregfile_128x64``)     20 x 8.36 x 33.6 um = 5,618 um2
-Standard cells, first synthesis     to be filled from the first synthesis run
 Standard cells, planning estimate   about 50,000 cells, 5,900 um2
-Core area at 46%                    (5,618 + 5,900) / 0.46 = 25,040 um2
-Core at 3:2                         about 194 x 129 um
-Macro share of the core             22%
-Rows left between the macro bands   129 - 2 x 33.6 = 61.8 um
+Standard cells, first synthesis     77,088 cells, 11,506 um2 (run 1)
+Flops, first synthesis              21,363
+Core area at 46%                    (5,618 + 13,250 with scan) / 0.46
+Core at 3:2 (run 1)                 248.3 x 165.5 um
+Macro share of the core             14%
+Rows left between the macro bands   165.5 - 2 x 33.6 = 98.3 um
 =================================== ==========================================
 
 Pins
