@@ -45,6 +45,7 @@ module umb_cpu_port
   output logic [VCS-1:0]                        head_first,
   output logic [VCS-1:0]                        head_last,
   input  logic [VCS-1:0]                        grant,
+  input  logic [VCS-1:0]                        chosen,
   output logic [VCS-1:0]                        credit_return,
 
   // CROSSBAR
@@ -60,12 +61,25 @@ module umb_cpu_port
   localparam int SPARES = REQ_OUT_DEPTH - 1;           // req_out queue entries behind the output register
   localparam int SPARE_BITS = SPARES > 1 ? $clog2(SPARES) : 1;
 
+  // READY RELEASE
+  // Both readies are held low for one more cycle after the reset ends, so that the first
+  // transfer falls on the fourth edge after the pin is sampled high.
+  logic reset_tail;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_tail <= 1'b1;
+    end else begin
+      reset_tail <= 1'b0;
+    end
+  end
+
   // REQ_IN STAGE
-  // Two entries behind a registered ready keep one flit per cycle. The ready register is
-  // cleared by reset, so it stays low in the first cycle after reset as well. It is also
-  // masked by the reset flop, because the first reset edge would otherwise drop a flit taken
-  // in the cycle before it.
+  // Two entries behind a registered ready keep one flit per cycle. The ready is also masked
+  // by the reset flop, because the first reset edge would otherwise drop a flit taken in the
+  // cycle before it.
   logic req_ready;
+  logic read_room;
   logic req_push;
   logic req_pop;
   logic req_head_valid;
@@ -95,7 +109,7 @@ module umb_cpu_port
     end else begin
       req_head_valid <= req_stored_next != 2'd0;
       req_spare_valid <= req_stored_next == 2'd2;
-      req_ready <= req_stored_next != 2'd2;
+      req_ready <= req_stored_next != 2'd2 && read_room && !reset_tail;
     end
   end
 
@@ -157,7 +171,7 @@ module umb_cpu_port
     end else begin
       rsp_head_valid <= rsp_stored_next != 2'd0;
       rsp_spare_valid <= rsp_stored_next == 2'd2;
-      rsp_ready <= rsp_stored_next != 2'd2;
+      rsp_ready <= rsp_stored_next != 2'd2 && !reset_tail;
     end
   end
 
@@ -183,28 +197,22 @@ module umb_cpu_port
     rsp_spare_word <= rsp_in_word;
   end
 
-  // READ ADMISSION
-  // A read header waits at the head of the req_in stage until the table has an entry and the
-  // reorder buffer has its line slots. Every other command carries data flits like a write.
+  // HEAD FRAMING
+  // Every command other than a read carries data flits like a write.
   header_t req_header;
   logic [4:0] data_left;
   logic req_is_header;
   logic req_is_read;
   logic [2:0] read_slots;
-  logic [1:0] read_size;
   logic stt_free_any;
   logic [STT_INDEX_BITS-1:0] stt_free_index;
   logic [3:0] slots_enough;
   logic [SLOT_BITS-1:0] reserve_base;
-  logic admit;
 
   assign req_header = header_t'(req_head_data);
   assign req_is_read = req_is_header && req_header.command == CMD_READ;
   assign read_slots = line_slots(req_header.length);
-  assign read_size = 2'(read_slots - 3'd1);
-  assign admit = !req_is_read || (stt_free_any && slots_enough[read_size]);
 
-  // req_is_header is kept as a flop beside the count because it heads the admission path.
   always_ff @(posedge clk) begin
     if (rst) begin
       data_left <= '0;
@@ -257,7 +265,7 @@ module umb_cpu_port
   logic grant_req;
   logic grant_rsp;
 
-  assign req_candidate = req_head_valid && admit && region_room[VC_FAST] && region_room[VC_SLOW];
+  assign req_candidate = req_head_valid && region_room[VC_FAST] && region_room[VC_SLOW];
   assign rsp_candidate = rsp_head_valid && region_room[VC_RSP];
   assign grant_rsp = rsp_candidate && (!req_candidate || prefer_rsp);
   assign grant_req = req_candidate && !grant_rsp;
@@ -275,8 +283,9 @@ module umb_cpu_port
   end
 
   // ROUTE INPUT
+  // The route stage compares the request head with the windows whether or not it is granted,
+  // so the grant never sits in front of the compare.
   header_t req_tagged;
-  logic [FLIT_BITS-1:0] route_in_data;
 
   // table index as the tag id
   always_comb begin
@@ -285,8 +294,6 @@ module umb_cpu_port
       req_tagged.tag[4:0] = 5'(stt_free_index);
     end
   end
-
-  assign route_in_data = grant_rsp ? rsp_head_word[FLIT_BITS-1:0] : FLIT_BITS'(req_tagged);
 
   logic route_miss_read;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -298,25 +305,26 @@ module umb_cpu_port
     .PORT (PORT),
     .LINK (1'b0)
   ) u_route (
-    .clk          (clk),
-    .rst          (rst),
-    .scan_en      (scan_en),
-    .in_valid     (grant_req || grant_rsp),
-    .in_data      (route_in_data),
-    .in_tag       (rsp_head_word[FLIT_BITS +: TAG_BITS]),
-    .in_err       (rsp_head_word[RSP_BITS-1]),
-    .in_response  (grant_rsp),
-    .in_vc        (2'd0),
-    .win_low      (win_low),
-    .win_high     (win_high),
-    .win_ctrl     (win_ctrl),
-    .out_valid    (route_valid),
-    .out_region   (route_region),
-    .out_flit     (route_flit),
-    .out_dropped  (route_dropped),
-    .miss_read    (route_miss_read),
-    .miss_write   (miss_write),
-    .read_miss_id (read_miss_id)
+    .clk              (clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .in_valid         (grant_req || grant_rsp),
+    .in_data          (FLIT_BITS'(req_tagged)),
+    .in_response_data (rsp_head_word[FLIT_BITS-1:0]),
+    .in_tag           (rsp_head_word[FLIT_BITS +: TAG_BITS]),
+    .in_err           (rsp_head_word[RSP_BITS-1]),
+    .in_response      (grant_rsp),
+    .in_vc            (2'd0),
+    .win_low          (win_low),
+    .win_high         (win_high),
+    .win_ctrl         (win_ctrl),
+    .out_valid        (route_valid),
+    .out_region       (route_region),
+    .out_flit         (route_flit),
+    .out_dropped      (route_dropped),
+    .miss_read        (route_miss_read),
+    .miss_write       (miss_write),
+    .read_miss_id     (read_miss_id)
   );
 
   assign miss_read = route_miss_read;
@@ -338,6 +346,7 @@ module umb_cpu_port
     .head_first (head_first),
     .head_last  (head_last),
     .grant      (grant),
+    .chosen     (chosen),
     .xin_valid  (xin_valid),
     .xin_flit   (xin_flit),
     .freed      (freed)
@@ -420,6 +429,87 @@ module umb_cpu_port
     .rsp_out_err      (rsp_out_err),
     .rsp_out_ready    (rsp_out_ready)
   );
+
+  // READ SPACE AT REQ_IN
+  // A read header is taken at req_in only while an STT entry and the line slots of the longest
+  // read are to spare, so a read in the stage never waits for space. The counts hold what is
+  // neither reserved nor promised to a read in the stage. A drained read gives its entry back
+  // in the same cycle, which a 64-cycle round trip at one read every 4 cycles needs, and its
+  // line slots one cycle later, as the reorder buffer does. A header taken at the pin is counted
+  // one edge later from flops, so ready assumes that a header taken now is a read of four slots.
+  localparam int OPEN_ENTRY_BITS = $clog2(STT_ENTRIES + 1);
+  localparam int OPEN_SLOT_BITS = $clog2(ROB_SLOTS + 1);
+  localparam int MOST_SLOTS = int'(line_slots(5'd31));
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  header_t pin_header;                                 // command and length only
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic pin_first;
+  logic pin_read;
+  logic data_follows;
+  logic [4:0] pin_data_left;
+  logic taken_read;                                    // a read header was taken at the last edge
+  logic [2:0] taken_slots;
+  logic [OPEN_ENTRY_BITS-1:0] entries_open;
+  logic [OPEN_ENTRY_BITS-1:0] entries_open_next;
+  logic [OPEN_SLOT_BITS-1:0] slots_open;
+  logic [OPEN_SLOT_BITS-1:0] slots_open_next;
+  logic [OPEN_SLOT_BITS-1:0] slots_taken;
+  logic [OPEN_SLOT_BITS-1:0] slots_given;
+  logic [2:0] slots_back;
+  logic room_alone;
+  logic room_after_header;
+
+  assign pin_header = header_t'(req_in_data);
+  assign pin_first = req_push && pin_data_left == '0;
+  assign pin_read = pin_first && pin_header.command == CMD_READ;
+  assign data_follows = req_push ? (pin_data_left > 5'd1 || (pin_first && pin_header.command != CMD_READ))
+                                 : pin_data_left != '0;
+
+  assign slots_taken = taken_read ? OPEN_SLOT_BITS'(taken_slots) : '0;
+  assign slots_given = OPEN_SLOT_BITS'(slots_back);
+  assign entries_open_next = entries_open - OPEN_ENTRY_BITS'(taken_read) + OPEN_ENTRY_BITS'(stt_head_done);
+  assign slots_open_next = slots_open - slots_taken + slots_given;
+  assign room_alone = entries_open_next >= OPEN_ENTRY_BITS'(1) && slots_open_next >= OPEN_SLOT_BITS'(MOST_SLOTS);
+  assign room_after_header = entries_open_next >= OPEN_ENTRY_BITS'(2)
+                          && slots_open_next >= OPEN_SLOT_BITS'(2 * MOST_SLOTS);
+
+  // Write data flits never wait for read space.
+  assign read_room = data_follows || (pin_first ? room_after_header : room_alone);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pin_data_left <= '0;
+      taken_read <= 1'b0;
+      slots_back <= '0;
+      entries_open <= OPEN_ENTRY_BITS'(STT_ENTRIES);
+      slots_open <= OPEN_SLOT_BITS'(ROB_SLOTS);
+    end else begin
+      if (req_push && pin_data_left != '0) begin
+        pin_data_left <= pin_data_left - 5'd1;
+      end else if (pin_first && pin_header.command != CMD_READ) begin
+        pin_data_left <= data_flits(pin_header.length);
+      end
+      taken_read <= pin_read;
+      slots_back <= stt_head_done ? line_slots(stt_head_length) : 3'd0;
+      entries_open <= entries_open_next;
+      slots_open <= slots_open_next;
+    end
+  end
+
+  // Qualified by taken_read.
+  always_ff @(posedge clk) begin
+    taken_slots <= line_slots(pin_header.length);
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (!rst && alloc_valid) begin
+      assert (stt_free_any && slots_enough[2'(read_slots - 3'd1)])
+      else $error("umb_cpu_port %0d: read granted without an entry or line slots", PORT);
+    end
+  end
+`endif
 
   // REQ_OUT QUEUE
   // The output register is the head of the queue and takes an arriving flit directly when

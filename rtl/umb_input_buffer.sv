@@ -21,6 +21,7 @@ module umb_input_buffer
   output logic [VCS-1:0] head_first,
   output logic [VCS-1:0] head_last,
   input  logic [VCS-1:0] grant,
+  input  logic [VCS-1:0] chosen,            // settles ahead of the grant, which it contains
 
   // CROSSBAR INPUT
   output logic xin_valid,
@@ -43,9 +44,10 @@ module umb_input_buffer
   endfunction
 
   // REGION STATE
+  // A region never holds all its flits in the SRAM, because a VC with stored flits always has
+  // a head or a read in flight, so equal pointers mean that nothing is stored.
   logic [6:0] write_pointer [VCS];
   logic [6:0] read_pointer [VCS];
-  logic [5:0] stored [VCS];                 // flits in the SRAM not yet read
   logic [VCS-1:0] inflight;                 // read issued last cycle
   logic [VCS-1:0] head_full;
   logic [VCS-1:0] next_full;
@@ -78,7 +80,7 @@ module umb_input_buffer
 
   always_comb begin
     for (int v = 0; v < VCS; v++) begin
-      stored_any[v] = stored[v] != '0;
+      stored_any[v] = write_pointer[v] != read_pointer[v];
       write_here[v] = wr_valid && (wr_region == 2'(v));
       sure_bypass[v] = write_here[v] && !stored_any[v] && !inflight[v] && !next_full[v];
       bypass[v] = write_here[v] && !stored_any[v] && !inflight[v] && (!next_full[v] || pop[v]);
@@ -90,15 +92,17 @@ module umb_input_buffer
   // One read a cycle serves all three VCs. The VC that pops now goes first,
   // because it needs this read to send again two cycles later. A popped VC
   // always gets its read, so a VC with flits in the SRAM never has an empty
-  // queue with no read in flight. Everything but the grant settles early, so
-  // the grant only makes a late choice between per-VC addresses.
+  // queue with no read in flight. The read for a win of the chosen VC and the
+  // read without one are both formed ahead of the grant, which only picks one.
   logic [VCS-1:0] fill;
   logic [VCS-1:0] fill_pick;
   logic [VCS-1:0] pop_ready;
-  logic [VCS-1:0] popped_read;
+  logic [VCS-1:0] chosen_read;
+  logic [VCS-1:0] won_read;
   logic [VCS-1:0] read;
+  logic won;
   logic [6:0] fill_address;
-  logic [6:0] candidate_address [VCS];
+  logic [6:0] won_address;
 
   always_comb begin
     for (int v = 0; v < VCS; v++) begin
@@ -110,11 +114,14 @@ module umb_input_buffer
     for (int v = 0; v < VCS; v++) begin
       fill_address = fill_address | (fill_pick[v] ? read_pointer[v] : 7'd0);
     end
+    chosen_read = chosen & pop_ready;
+    won_read = (chosen_read != '0) ? chosen_read : fill_pick;
+    won_address = fill_address;
     for (int v = 0; v < VCS; v++) begin
-      candidate_address[v] = pop_ready[v] ? read_pointer[v] : fill_address;
+      won_address = (chosen_read[v]) ? read_pointer[v] : won_address;
     end
-    popped_read = grant & pop_ready;
-    read = (popped_read != '0) ? popped_read : fill_pick;
+    won = grant != '0;
+    read = won ? won_read : fill_pick;
   end
 
   // SRAM PORTS
@@ -125,15 +132,14 @@ module umb_input_buffer
   logic [FLIT_BITS-1:0] sram_data;
 
   always_comb begin
-    read_address = (grant == '0) ? fill_address : 7'd0;
     write_address = '0;
     for (int v = 0; v < VCS; v++) begin
-      read_address = read_address | (grant[v] ? candidate_address[v] : 7'd0);
       write_address = write_address | (write_here[v] ? write_pointer[v] : 7'd0);
     end
   end
 
-  assign sram_read = (popped_read != '0) || (fill != '0);
+  assign read_address = won ? won_address : fill_address;
+  assign sram_read = (fill != '0) || (won && chosen_read != '0);
   assign sram_write = wr_valid && ((write_here & sure_bypass) == '0);
 
   umb_sram_128x64 u_sram_low (
@@ -158,13 +164,12 @@ module umb_input_buffer
     .write_mask    ('1)
   );
 
-  // POINTERS AND COUNTS
+  // POINTERS
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int v = 0; v < VCS; v++) begin
         write_pointer[v] <= region_base(v);
         read_pointer[v] <= region_base(v);
-        stored[v] <= '0;
       end
       inflight <= '0;
     end else begin
@@ -175,7 +180,6 @@ module umb_input_buffer
         if (read[v]) begin
           read_pointer[v] <= (read_pointer[v] == region_last(v)) ? region_base(v) : read_pointer[v] + 7'd1;
         end
-        stored[v] <= stored[v] + 6'(to_sram[v]) - 6'(read[v]);
       end
       inflight <= read;
     end
@@ -393,12 +397,14 @@ module umb_input_buffer
   end
 
   // CROSSBAR INPUT REGISTER
+  // The register takes the head of the VC that the allocator put forward, so the late grant
+  // does not drive all 144 data bits. A VC that loses its output leaves xin_valid low.
   flit_t granted_flit;
 
   always_comb begin
     granted_flit = '0;
     for (int v = 0; v < VCS; v++) begin
-      granted_flit = granted_flit | (grant[v] ? head_entry[v] : '0);
+      granted_flit = granted_flit | (chosen[v] ? head_entry[v] : '0);
     end
   end
 
@@ -434,13 +440,19 @@ module umb_input_buffer
       else $error("umb_input_buffer %0d: more than one grant", PORT);
       assert ((grant & ~head_full) == '0)
       else $error("umb_input_buffer %0d: grant without a head", PORT);
+      assert ((grant & ~chosen) == '0 && (chosen & (chosen - 3'd1)) == '0)
+      else $error("umb_input_buffer %0d: grant outside the chosen VC", PORT);
       assert (!wr_valid || wr_region != 2'd3)
       else $error("umb_input_buffer %0d: write to region 3", PORT);
       for (int v = 0; v < VCS; v++) begin
         assert (!stored_any[v] || head_full[v] || inflight[v])
         else $error("umb_input_buffer %0d: VC %0d has flits stored and an empty queue", PORT, v);
-        assert (int'(stored[v]) + int'(inflight[v]) + int'(head_full[v]) + int'(next_full[v]) <= region_size(v))
+        assert ((int'(write_pointer[v]) - int'(read_pointer[v]) + region_size(v)) % region_size(v)
+                + int'(inflight[v]) + int'(head_full[v]) + int'(next_full[v]) <= region_size(v))
         else $error("umb_input_buffer %0d: region %0d overflow", PORT, v);
+        assert (!(to_sram[v] && !read[v] && region_base(v) + 7'((int'(write_pointer[v]) - int'(region_base(v)) + 1)
+                  % region_size(v)) == read_pointer[v]))
+        else $error("umb_input_buffer %0d: region %0d written full", PORT, v);
       end
     end
   end

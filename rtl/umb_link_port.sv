@@ -40,6 +40,7 @@ module umb_link_port
   output logic [VCS-1:0] head_first,
   output logic [VCS-1:0] head_last,
   input  logic [VCS-1:0] grant,
+  input  logic [VCS-1:0] chosen,
   output logic [VCS-1:0] credit_return,
 
   // CROSSBAR
@@ -91,25 +92,26 @@ module umb_link_port
     .PORT (PORT),
     .LINK (1'b1)
   ) u_route (
-    .clk          (clk),
-    .rst          (rst),
-    .scan_en      (scan_en),
-    .in_valid     (in_valid),
-    .in_data      (in_flit),
-    .in_tag       (in_tag),
-    .in_err       (in_err),
-    .in_response  (in_vc == 2'(VC_RSP)),
-    .in_vc        (in_vc),
-    .win_low      (win_low),
-    .win_high     (win_high),
-    .win_ctrl     (win_ctrl),
-    .out_valid    (route_valid),
-    .out_region   (route_region),
-    .out_flit     (route_flit),
-    .out_dropped  (route_dropped),
-    .miss_read    (miss_read),
-    .miss_write   (miss_write),
-    .read_miss_id (unused_miss_id)
+    .clk              (clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .in_valid         (in_valid),
+    .in_data          (in_flit),
+    .in_response_data (in_flit),
+    .in_tag           (in_tag),
+    .in_err           (in_err),
+    .in_response      (in_vc == 2'(VC_RSP)),
+    .in_vc            (in_vc),
+    .win_low          (win_low),
+    .win_high         (win_high),
+    .win_ctrl         (win_ctrl),
+    .out_valid        (route_valid),
+    .out_region       (route_region),
+    .out_flit         (route_flit),
+    .out_dropped      (route_dropped),
+    .miss_read        (miss_read),
+    .miss_write       (miss_write),
+    .read_miss_id     (unused_miss_id)
   );
 
   // INPUT BUFFER
@@ -131,6 +133,7 @@ module umb_link_port
     .head_first (head_first),
     .head_last  (head_last),
     .grant      (grant),
+    .chosen     (chosen),
     .xin_valid  (xin_valid),
     .xin_flit   (xin_flit),
     .freed      (freed)

@@ -10,8 +10,11 @@ module umb_route
   input  logic scan_en,
 
   // INPUT REGISTER SIDE
+  // in_data is a request or link flit straight from a register, because the window compare
+  // starts from it. in_valid and in_response may arrive late.
   input  logic in_valid,
   input  logic [FLIT_BITS-1:0] in_data,
+  input  logic [FLIT_BITS-1:0] in_response_data,
   input  logic [TAG_BITS-1:0] in_tag,
   input  logic in_err,
   input  logic in_response,
@@ -166,7 +169,7 @@ module umb_route
       next_flit.vc = 2'(VC_RSP);
       next_flit.err = in_err;
       next_flit.tag = in_tag;
-      next_flit.data = in_data;
+      next_flit.data = in_response_data;
     end else if (bad_vc) begin
       next_valid = 1'b0;
     end else if (is_data) begin

@@ -125,14 +125,47 @@ module umb_split_table
   end
 
   // LOWEST FREE ENTRY
+  // free_any and free_index are flops, loaded with the lowest entry that is free after this
+  // edge, so the tag and the allocation never wait for the search. The search runs twice, with
+  // and without the entry that an allocation may take now, and alloc_valid only picks one.
+  logic [STT_ENTRIES-1:0] kept_valid;
+  logic [STT_ENTRIES-1:0] taken_valid;
+  logic kept_any;
+  logic taken_any;
+  logic [STT_INDEX_BITS-1:0] kept_index;
+  logic [STT_INDEX_BITS-1:0] taken_index;
+
   always_comb begin
-    free_any = 1'b0;
-    free_index = '0;
+    for (int i = 0; i < STT_ENTRIES; i++) begin
+      kept_valid[i] = entry_valid[i] && !(head_done && head_index == STT_INDEX_BITS'(i));
+      taken_valid[i] = kept_valid[i] || free_index == STT_INDEX_BITS'(i);
+    end
+    kept_any = 1'b0;
+    kept_index = '0;
+    taken_any = 1'b0;
+    taken_index = '0;
     for (int i = STT_ENTRIES - 1; i >= 0; i--) begin
-      if (!entry_valid[i]) begin
-        free_any = 1'b1;
-        free_index = STT_INDEX_BITS'(i);
+      if (!kept_valid[i]) begin
+        kept_any = 1'b1;
+        kept_index = STT_INDEX_BITS'(i);
       end
+      if (!taken_valid[i]) begin
+        taken_any = 1'b1;
+        taken_index = STT_INDEX_BITS'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_any <= 1'b1;
+      free_index <= '0;
+    end else if (alloc_valid) begin
+      free_any <= taken_any;
+      free_index <= taken_index;
+    end else begin
+      free_any <= kept_any;
+      free_index <= kept_index;
     end
   end
 

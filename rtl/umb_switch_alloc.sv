@@ -12,6 +12,7 @@ module umb_switch_alloc
   input  logic [PORTS-1:0][VCS-1:0]      head_first,
   input  logic [PORTS-1:0][VCS-1:0]      head_last,
   output logic [PORTS-1:0][VCS-1:0]      grant,
+  output logic [PORTS-1:0][VCS-1:0]      chosen,      // VC that each input puts forward
 
   // OUTPUT CREDITS
   input  logic [PORTS-1:0][VCS-1:0]      credit_return,
@@ -106,7 +107,6 @@ module umb_switch_alloc
   logic [PORTS-1:0][PORTS-1:0]                   winner;           // [output][input]
   logic [PORTS-1:0][PORTS-1:0]                   won;              // [input][output]
   logic [PORTS-1:0][PORTS-1:0]                   input_priority;   // [output][input]
-  logic [PORTS-1:0][PORTS-1:0][VCS-1:0]          granted_to;       // [output][input][vc]
   logic [VCS-1:0][PORTS-1:0][VCS-1:0]            head_ovc;         // [output vc][input][vc]
 
   for (genvar o = 0; o < PORTS; o++) begin : g_output_stage
@@ -138,22 +138,33 @@ module umb_switch_alloc
   end
 
   // GRANT
+  // An input requests only the output of its chosen VC, so winning any output grants that
+  // VC, and the output VC and last bit of the take follow from the choice alone. Both are
+  // settled while the output arbiters run, which leaves one AND-OR behind the winner.
+  logic [PORTS-1:0]          input_won;
+  logic [PORTS-1:0]          chosen_last;
+  logic [VCS-1:0][PORTS-1:0] chosen_ovc;         // [output vc][input]
+
+  assign chosen = choose;
+
   for (genvar i = 0; i < PORTS; i++) begin : g_grant
+    assign input_won[i] = |won[i];
+    assign chosen_last[i] = |(choose[i] & head_last[i]);
     for (genvar v = 0; v < VCS; v++) begin : g_vc
-      assign grant[i][v] = choose[i][v] & |(dest_match[i][v] & won[i]);
-      for (genvar o = 0; o < PORTS; o++) begin : g_output
-        assign granted_to[o][i][v] = grant[i][v] & dest_match[i][v][o];
-      end
+      assign grant[i][v] = choose[i][v] & input_won[i];
       for (genvar w = 0; w < VCS; w++) begin : g_ovc
         assign head_ovc[w][i][v] = vc_match[i][v][w];
       end
     end
+    for (genvar w = 0; w < VCS; w++) begin : g_chosen
+      assign chosen_ovc[w][i] = |(choose[i] & head_ovc[w][i]);
+    end
   end
 
   for (genvar o = 0; o < PORTS; o++) begin : g_take
-    assign win_last[o] = |(granted_to[o] & head_last);
+    assign win_last[o] = |(winner[o] & chosen_last);
     for (genvar w = 0; w < VCS; w++) begin : g_ovc
-      assign take[o][w] = |(granted_to[o] & head_ovc[w]);
+      assign take[o][w] = |(winner[o] & chosen_ovc[w]);
     end
   end
 
@@ -166,10 +177,12 @@ module umb_switch_alloc
         localparam int WIDTH = (o >= CPU_PORTS) ? LINK_CREDIT_BITS : CPU_CREDIT_BITS;
         localparam int START = (o >= CPU_PORTS) ? 0 : REQ_OUT_DEPTH;
 
-        logic [WIDTH-1:0] count;
+        logic [WIDTH-1:0] count;                 // credits before the take of the last cycle
+        logic took;
         logic returned;
         logic has_credit;
         logic has_more;
+        logic more_after_take;
         logic held;
 
         if (o >= CPU_PORTS) begin : g_link_return
@@ -178,19 +191,26 @@ module umb_switch_alloc
           assign returned = |credit_return[o];     // one pulse per req_out pop
         end
 
+        // The count takes off each take one cycle late, so that its adder sees flops only and
+        // a take just selects the next flags.
+        assign more_after_take = took ? count > WIDTH'(3) : count > WIDTH'(2);
+
         always_ff @(posedge clk) begin
           if (rst) begin
             count <= WIDTH'(START);
+            took <= 1'b0;
             has_credit <= START > 0;
             has_more <= START > 1;
-          end else if (returned && !pool_take[o][p]) begin
-            count <= count + 1'b1;
-            has_credit <= 1'b1;
-            has_more <= has_credit;
-          end else if (pool_take[o][p] && !returned) begin
-            count <= count - 1'b1;
-            has_credit <= has_more;
-            has_more <= count > WIDTH'(2);
+          end else begin
+            count <= count + WIDTH'(returned) - WIDTH'(took);
+            took <= pool_take[o][p];
+            if (pool_take[o][p]) begin
+              has_credit <= returned ? has_credit : has_more;
+              has_more <= returned ? has_more : more_after_take;
+            end else begin
+              has_credit <= returned || has_credit;
+              has_more <= returned ? has_credit : has_more;
+            end
           end
         end
 

@@ -159,6 +159,7 @@ module umbrail_xbar
   logic [PORTS-1:0][VCS-1:0]                    head_first;
   logic [PORTS-1:0][VCS-1:0]                    head_last;
   logic [PORTS-1:0][VCS-1:0]                    grant;
+  logic [PORTS-1:0][VCS-1:0]                    chosen;
   logic [PORTS-1:0][VCS-1:0]                    credit_return;
   logic [PORTS-1:0]                             xin_valid;
   flit_t [PORTS-1:0]                            xin_flit;
@@ -240,6 +241,7 @@ module umbrail_xbar
       .head_first    (head_first[p]),
       .head_last     (head_last[p]),
       .grant         (grant[p]),
+      .chosen        (chosen[p]),
       .credit_return (credit_return[p]),
       .xin_valid     (xin_valid[p]),
       .xin_flit      (xin_flit[p]),
@@ -280,6 +282,7 @@ module umbrail_xbar
     .head_first      (head_first[PORT_IO]),
     .head_last       (head_last[PORT_IO]),
     .grant           (grant[PORT_IO]),
+    .chosen          (chosen[PORT_IO]),
     .credit_return   (credit_return[PORT_IO]),
     .xin_valid       (xin_valid[PORT_IO]),
     .xin_flit        (xin_flit[PORT_IO]),
@@ -318,6 +321,7 @@ module umbrail_xbar
     .head_first      (head_first[PORT_UP]),
     .head_last       (head_last[PORT_UP]),
     .grant           (grant[PORT_UP]),
+    .chosen          (chosen[PORT_UP]),
     .credit_return   (credit_return[PORT_UP]),
     .xin_valid       (xin_valid[PORT_UP]),
     .xin_flit        (xin_flit[PORT_UP]),
@@ -335,6 +339,7 @@ module umbrail_xbar
     .head_first    (head_first),
     .head_last     (head_last),
     .grant         (grant),
+    .chosen        (chosen),
     .credit_return (credit_return),
     .xsel          (xsel),
     .xgo           (xgo)
