@@ -219,8 +219,9 @@ where valid and ready are both high.
 * A read at ``req_in`` needs a free STT entry and ``line_slots(length)`` free
   line slots of the reorder buffer (32 slots). Until it has them, the port
   stops taking flits at ``req_in``. A line slot is free again once its flits
-  have left the buffer's macros for the ``rsp_out`` queue (three flits), so the
-  reads taken and not yet finished at ``rsp_out`` can hold up to 35 slots.
+  have left the buffer's macros for the ``rsp_out`` queue (three flits and
+  one macro read in flight), so the reads taken and not yet finished at
+  ``rsp_out`` can hold up to 36 slots.
 
 Link channels
 ~~~~~~~~~~~~~
