@@ -10,6 +10,7 @@ Area is standard cells and macros over the core.
 Run  Commit   Stage        WNS (ps)   TNS (ns)  Hold (ps) Overflow DRC   Area (um2)  Record
 ==== ======== ============ ========== ========= ========= ======== ===== =========== ===================
 1    8668d67  place        -240.6     -109.5    -12.8     n/r      n/r   19,536      `r01_first_place`
+2    b7fb160    place        +1.1       0         -13.2     n/r      n/r   19,652      `r02_admission_and_repair`
 ==== ======== ============ ========== ========= ========= ======== ===== =========== ===================
 
 n/r: not reached or not read in that run.

@@ -156,7 +156,7 @@ package umb_tb_pkg;
     return {16'hF00D, 16'(transaction), 8'(index), 24'h0, scrambled};
   endfunction
 
-  // QUEUE HELPERS
+  // QUEUE FUNCTIONS
   // The simulator (Verilator 5.046) corrupts a queue that sits in an unpacked array when it is changed in place
   // through a variable index. Every such change copies the queue out and writes it back whole.
   function automatic void push_stimulus(input int port, input request_t request);

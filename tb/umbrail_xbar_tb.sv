@@ -352,7 +352,7 @@ module umbrail_xbar_tb;
     set_window(port, window, region(target, port, index), region(target, port, index) + 28'hFF, target, fast);
   endtask
 
-  // TRAFFIC HELPERS
+  // TRAFFIC TASKS
   function automatic void add_traffic(input int port, input logic [27:0] first_page, input int pages, input int vc,
                                       input int read_pct, input int lengths);
     traffic_range_t range;
