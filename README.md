@@ -89,5 +89,6 @@ its reason. The main ones are these.
   read every 4 cycles only for round trips up to 32 cycles.
 * The IR drop figure is an estimate from the flow at default activity, not the
   sign-off workload.
-* CI takes about 25 minutes (global placement of 84,000 cells takes 15 of them),
+* CI took 29 minutes on a clean clone (global placement of 84,000 cells takes
+  about 15 of them),
   above the 20 that it aims at.
