@@ -90,5 +90,4 @@ its reason. The main ones are these.
 * The IR drop figure is an estimate from the flow at default activity, not the
   sign-off workload.
 * CI took 29 minutes on a clean clone (global placement of 84,000 cells takes
-  about 15 of them),
-  above the 20 that it aims at.
+  about 15 of them), above the 20 that it aims at.
