@@ -31,10 +31,8 @@ module umb_cpu_partner
   header_t packet_header;
 
   function automatic bit next_request_ready();
-    if (stimulus[PORT].size() == 0 && traffic_on[PORT] && traffic_left[PORT] != 0) begin
+    if (stimulus[PORT].size() == 0 && traffic_on[PORT]) begin
       push_stimulus(PORT, generate_request(PORT));
-      if (traffic_left[PORT] > 0)
-        traffic_left[PORT]--;
     end
     return stimulus[PORT].size() > 0;
   endfunction
@@ -81,6 +79,12 @@ module umb_cpu_partner
       end
     end
   end
+
+  always @(negedge clk)
+    if (read_check_due[PORT]) begin
+      read_check_due[PORT] = 1'b0;
+      check_cpu_reads(PORT);
+    end
 
   // HOME
   typedef struct {
@@ -217,7 +221,10 @@ module umb_cpu_partner
         if (measure_on)
           output_flits[PORT]++;
       end
-      rsp_out_ready <= $urandom_range(99) < rsp_out_ready_pct[PORT];
+      if (rsp_out_ready_period[PORT] > 0)
+        rsp_out_ready <= rsp_out_ready_pattern[PORT][(cycle + 1) % rsp_out_ready_period[PORT]];
+      else
+        rsp_out_ready <= $urandom_range(99) < rsp_out_ready_pct[PORT];
     end
   end
 

@@ -83,10 +83,8 @@ module umb_link_partner
   int write_index[VCS];
 
   function automatic bit next_request_ready();
-    if (stimulus[PORT].size() < 4 && traffic_on[PORT] && traffic_left[PORT] != 0) begin
+    if (stimulus[PORT].size() < 16 && traffic_on[PORT]) begin
       push_stimulus(PORT, generate_request(PORT));
-      if (traffic_left[PORT] > 0)
-        traffic_left[PORT]--;
     end
     return stimulus[PORT].size() > 0;
   endfunction

@@ -38,6 +38,7 @@ package umb_ref_model;
   int cpu_reads[CPU_PORTS][$];              // reads of each CPU in issue order
   int link_reads[2][32];                    // reads of each link by id, -1 when free
   int maybe_dropped[$];                     // writes that a remap may have turned into misses
+  bit read_check_due[CPU_PORTS];
 
   // STATUS EXPECTED
   int read_misses[PORTS];
@@ -166,11 +167,42 @@ package umb_ref_model;
   endfunction
 
   // SOURCE SIDE
+  // Limits of a CPU port when it takes a read. The partner checks them half a cycle later, once a
+  // read that finishes at rsp_out on the same edge has been counted out. A read whose response flits have not all been sent
+  // by its home surely holds its STT entry, and so do the line slots of flits not yet sent. Reads
+  // not finished at rsp_out hold at most ROB_LINE_SLOTS, counting the rsp_out queue.
+  function automatic void check_cpu_reads(input int port);
+    int slots;
+    int held_slots;
+    int entries;
+    slots = 0;
+    held_slots = 0;
+    entries = 0;
+    foreach (cpu_reads[port][i]) begin
+      int t;
+      int read_slots;
+      t = cpu_reads[port][i];
+      read_slots = int'(line_slots(header_of[t].length));
+      slots += read_slots;
+      if (missed[t] || may_miss[t])
+        continue;
+      if (sent_flits[t] < flits_of[t]) begin
+        entries++;
+        held_slots += read_slots - sent_flits[t] / 4;
+      end
+    end
+    if (slots > ROB_LINE_SLOTS)
+      fail($sformatf("CPU%0d took a read with %0d line slots outstanding", port, slots));
+    if (held_slots > ROB_SLOTS)
+      fail($sformatf("CPU%0d took a read with %0d line slots still waiting for data", port, held_slots));
+    if (entries > STT_ENTRIES)
+      fail($sformatf("CPU%0d took a read with %0d reads waiting for data", port, entries));
+  endfunction
+
   function automatic int request_taken(input int source, input header_t header, input int wire_vc, input int edge_taken);
     int t;
     route_t first;
     route_t second;
-    int slots;
     if (transaction_count >= MAX_TRANSACTIONS) begin
       fail("testbench transaction table is full");
       return -1;
@@ -221,11 +253,7 @@ package umb_ref_model;
       end
       if (source < CPU_PORTS) begin
         push_cpu_read(source, t);
-        slots = 0;
-        foreach (cpu_reads[source][i])
-          slots += int'(line_slots(header_of[cpu_reads[source][i]].length));
-        if (slots > ROB_LINE_SLOTS)
-          fail($sformatf("CPU%0d took a read with %0d line slots outstanding", source, slots));
+        read_check_due[source] = 1'b1;
       end else begin
         if (link_reads[source - PORT_IO][header.tag[4:0]] >= 0)
           fail("testbench reused a busy link read id");
@@ -326,8 +354,6 @@ package umb_ref_model;
           fail($sformatf("read %s reuses the tag of %s before its response was taken", describe(t), describe(other)));
       end
     end
-    if (!is_read(t) && flits_of[t] == 0)
-      close(t);
     return t;
   endfunction
 

@@ -29,7 +29,9 @@ package umb_tb_pkg;
   localparam int DUT_ALLOTMENT[VCS] = '{48, 40, 40};
   localparam int ALLOTMENT_START_LIMIT = 8;
   localparam int LATENCY_LIMIT = 8;
-  localparam int ROB_LINE_SLOTS = 32;
+  // Slots come free once their flits leave the macros for the three-flit rsp_out queue, so reads
+  // not yet finished at rsp_out may hold 32 slots plus those of four flits.
+  localparam int ROB_LINE_SLOTS = 36;
 
   // PARTNER SETTINGS
   int request_gap_pct[PORTS];               // chance of an idle cycle before a request flit
@@ -40,6 +42,8 @@ package umb_tb_pkg;
   int home_error_pct[PORTS];                // reads answered with one err flit
   int req_out_ready_pct[CPU_PORTS];
   int rsp_out_ready_pct[CPU_PORTS];
+  int rsp_out_ready_period[CPU_PORTS];      // nonzero: ready follows the pattern below instead
+  logic [31:0] rsp_out_ready_pattern[CPU_PORTS];
   bit offer_in_reset[PORTS];                // CPU requesters hold valid through reset
   int link_allotment[2][VCS];               // our receivers' allotment for the block's outputs
   bit link_credit_hold[2][VCS];             // keep freed credits instead of returning them
@@ -75,7 +79,6 @@ package umb_tb_pkg;
 
   traffic_range_t traffic[PORTS][$];
   bit traffic_on[PORTS];
-  int traffic_left[PORTS];                  // requests still to generate, -1 without limit
   logic [39:0] traffic_next_line[PORTS];    // sequential line reads when pages is 0
 
   // MEASUREMENT

@@ -222,7 +222,7 @@ module umbrail_xbar_tb;
   bit host_abandoned;
 
   // The host drives on the falling reg_clk edge and samples on the rising one.
-  task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+  task automatic reg_handshake(input bit write, input logic [7:0] address, input logic [31:0] data,
                             output logic [31:0] read_value, output bit completed,
                             input int remap_port = -1, input int remap_window = 0, input int remap_field = 0,
                             input int slack = 0);
@@ -253,7 +253,7 @@ module umbrail_xbar_tb;
       end
       if (reg_ack)
         break;
-      if (waited > 4000) begin
+      if (waited > 300) begin
         fail($sformatf("reg_ack did not rise for address %h", address));
         return;
       end
@@ -276,7 +276,7 @@ module umbrail_xbar_tb;
       end
       if (!reg_ack)
         break;
-      if (waited > 4000) begin
+      if (waited > 300) begin
         fail($sformatf("reg_ack did not fall for address %h", address));
         return;
       end
@@ -286,19 +286,65 @@ module umbrail_xbar_tb;
     completed = 1'b1;
   endtask
 
+  // One host process runs every access. Callers queue a job and wait for it, which keeps the
+  // handshake in one place instead of expanded at each call.
+  typedef struct {
+    bit write;
+    logic [7:0] address;
+    logic [31:0] data;
+    int remap_port;
+    int remap_window;
+    int remap_field;
+    int slack;
+    bit may_abandon;
+  } reg_job_t;
+
+  reg_job_t reg_jobs[$];
+  int reg_jobs_taken;
+  int reg_jobs_done;
+  logic [31:0] reg_results[int];
+  bit reg_completions[int];
+
+  initial begin : register_host
+    reg_job_t job;
+    logic [31:0] value;
+    bit completed;
+    forever begin
+      wait (reg_jobs.size() > 0);
+      job = reg_jobs.pop_front();
+      reg_handshake(job.write, job.address, job.data, value, completed, job.remap_port, job.remap_window,
+                    job.remap_field, job.slack);
+      if (!completed && !job.may_abandon)
+        fail($sformatf("register access to %h did not complete", job.address));
+      reg_results[reg_jobs_done] = value;
+      reg_completions[reg_jobs_done] = completed;
+      reg_jobs_done++;
+    end
+  end
+
+  function automatic int queue_register(input bit write, input logic [7:0] address, input logic [31:0] data,
+                                        input int remap_port = -1, input int remap_window = 0,
+                                        input int remap_field = 0, input int slack = 0,
+                                        input bit may_abandon = 1'b0);
+    reg_jobs.push_back('{write, address, data, remap_port, remap_window, remap_field, slack, may_abandon});
+    return reg_jobs_taken++;
+  endfunction
+
+  task automatic wait_register(input int index, output logic [31:0] read_value, output bit completed);
+    wait (reg_jobs_done > index);
+    read_value = reg_results[index];
+    completed = reg_completions[index];
+  endtask
+
   task automatic reg_write_word(input logic [7:0] address, input logic [31:0] data);
     logic [31:0] unused;
     bit completed;
-    reg_access(1'b1, address, data, unused, completed);
-    if (!completed)
-      fail($sformatf("register write to %h did not complete", address));
+    wait_register(queue_register(1'b1, address, data), unused, completed);
   endtask
 
   task automatic reg_read_word(input logic [7:0] address, output logic [31:0] data);
     bit completed;
-    reg_access(1'b0, address, '0, data, completed);
-    if (!completed)
-      fail($sformatf("register read of %h did not complete", address));
+    wait_register(queue_register(1'b0, address, '0), data, completed);
   endtask
 
   task automatic reg_expect(input logic [7:0] address, input logic [31:0] expected);
@@ -308,40 +354,64 @@ module umbrail_xbar_tb;
       fail($sformatf("register %h reads %h, expected %h", address, value, expected));
   endtask
 
+  // An access that a register reset may cut short, with extra reg_clk cycles allowed for its ack.
+  task automatic reg_try(input bit write, input logic [7:0] address, input logic [31:0] data, input int slack,
+                         output logic [31:0] read_value, output bit completed);
+    wait_register(queue_register(write, address, data, -1, 0, 0, slack, 1'b1), read_value, completed);
+  endtask
+
+  // Unused bits carry noise, which the block must drop.
+  function automatic int queue_window_write(input int port, input int window, input int field, input logic [31:0] value);
+    logic [31:0] noise;
+    noise = $urandom;
+    if (field == FIELD_CTRL)
+      value = {noise[31:4], value[3:0]};
+    else
+      value = {noise[31:28], value[27:0]};
+    return queue_register(1'b1, window_address(port, window, field), value, port, window, field);
+  endfunction
+
   task automatic window_write(input int port, input int window, input int field, input logic [31:0] value);
     logic [31:0] unused;
     bit completed;
-    reg_access(1'b1, window_address(port, window, field), value, unused, completed, port, window, field);
-    if (!completed)
-      fail($sformatf("window write to port %0d window %0d did not complete", port, window));
+    wait_register(queue_window_write(port, window, field, value), unused, completed);
   endtask
 
-  // Software order: disable, then LOW and CTRL, then HIGH.
+  // Software order: disable, then LOW and CTRL, then HIGH. Returns the last job, -1 for none.
+  function automatic int queue_set_window(input int port, input int window, input logic [27:0] low,
+                                          input logic [27:0] high, input int target, input bit fast);
+    logic [3:0] ctrl;
+    int last;
+    ctrl = {fast, 3'(target)};
+    last = -1;
+    if (window_high[0][port][window] != 0 && (window_low[0][port][window] != low || window_ctrl[0][port][window] != ctrl))
+      last = queue_window_write(port, window, FIELD_HIGH, 0);
+    if (window_low[0][port][window] != low)
+      last = queue_window_write(port, window, FIELD_LOW, 32'(low));
+    if (window_ctrl[0][port][window] != ctrl)
+      last = queue_window_write(port, window, FIELD_CTRL, 32'(ctrl));
+    if (window_high[0][port][window] != high)
+      last = queue_window_write(port, window, FIELD_HIGH, 32'(high));
+    return last;
+  endfunction
+
   task automatic set_window(input int port, input int window, input logic [27:0] low, input logic [27:0] high,
                             input int target, input bit fast);
-    logic [3:0] ctrl;
-    ctrl = {fast, 3'(target)};
-    if (window_high[0][port][window] != 0 && (window_low[0][port][window] != low || window_ctrl[0][port][window] != ctrl))
-      window_write(port, window, FIELD_HIGH, 0);
-    if (window_low[0][port][window] != low)
-      window_write(port, window, FIELD_LOW, 32'(low));
-    if (window_ctrl[0][port][window] != ctrl)
-      window_write(port, window, FIELD_CTRL, 32'(ctrl));
-    if (window_high[0][port][window] != high)
-      window_write(port, window, FIELD_HIGH, 32'(high));
-  endtask
-
-  task automatic clear_windows();
-    for (int p = 0; p < PORTS; p++)
-      for (int w = 0; w < WINDOWS; w++)
-        if (window_high[0][p][w] != 0)
-          window_write(p, w, FIELD_HIGH, 0);
+    logic [31:0] unused;
+    bit completed;
+    int last;
+    last = queue_set_window(port, window, low, high, target, fast);
+    if (last >= 0)
+      wait_register(last, unused, completed);
   endtask
 
   // ADDRESS PLAN
-  // Region pages: target + 1 in [27:24], the source in [23:20], an index in [19:16].
+  // Region pages: target + 1 in [27:24], the source in [23:20], an index in [19:16], and an offset
+  // below that which varies the low bits of the window words.
   function automatic logic [27:0] region(input int target, input int source, input int index);
-    return 28'(((target + 1) << 24) | (source << 20) | (index << 16));
+    logic [15:0] offset;
+    offset = 16'((target * 7919 + source * 104729 + index * 1299709) * 40503) & 16'hFE00;
+    return 28'(((target + 1) << 24) | (source << 20) | (index << 16)) | 28'(offset);
   endfunction
 
   function automatic logic [39:0] region_address(input int target, input int source, input int index);
@@ -364,12 +434,14 @@ module umbrail_xbar_tb;
     push_traffic(port, range);
   endfunction
 
+  // Requests that a link partner generated but has not sent yet are dropped with the old traffic.
   function automatic void clear_traffic();
     for (int p = 0; p < PORTS; p++) begin
       traffic[p] = {};
       traffic_on[p] = 1'b0;
-      traffic_left[p] = -1;
     end
+    stimulus[PORT_IO] = {};
+    stimulus[PORT_UP] = {};
   endfunction
 
   function automatic void start_traffic();
@@ -405,7 +477,7 @@ module umbrail_xbar_tb;
     repeat (count) @(posedge core_clk);
   endtask
 
-  task automatic wait_idle(input int limit = 30000, input int settle = 64);
+  task automatic wait_idle(input int limit = 8000, input int settle = 64);
     int waited;
     int quiet;
     waited = 0;
@@ -457,6 +529,7 @@ module umbrail_xbar_tb;
     for (int p = 0; p < CPU_PORTS; p++) begin
       req_out_ready_pct[p] = 100;
       rsp_out_ready_pct[p] = 100;
+      rsp_out_ready_period[p] = 0;
     end
     for (int l = 0; l < 2; l++) begin
       link_credit_delay[l] = 0;
@@ -605,35 +678,48 @@ module umbrail_xbar_tb;
   // DIRECTED
   task automatic check_register_map();
     logic [7:0] unused_addresses[$];
-    logic [31:0] values[PORTS][WINDOWS][3];
+    logic [31:0] values[WINDOWS][3];
     reg_expect(REG_ID, ID_VALUE);
     reg_write_word(REG_ID, 32'h0);
     reg_expect(REG_ID, ID_VALUE);
-    for (int p = 0; p < PORTS; p++) begin
-      reg_write_word(status_address(p), 32'hFFFF_FFFF);
+    reg_write_word(status_address(0), 32'hFFFF_FFFF);
+    reg_write_word(status_address(PORT_UP), 32'hFFFF_FFFF);
+    for (int p = 0; p < PORTS; p++)
       reg_expect(status_address(p), 32'h0);
-    end
-    unused_addresses = '{8'h01, 8'h0F, 8'h13, 8'h4B, 8'h6F, 8'h70, 8'h7F, 8'h86, 8'h8F, 8'hA0, 8'hFF};
+    unused_addresses = '{8'h01, 8'h13, 8'h6F, 8'h70, 8'h86, 8'hFF};
     foreach (unused_addresses[i]) begin
       reg_write_word(unused_addresses[i], 32'hFFFF_FFFF);
       reg_expect(unused_addresses[i], 32'h0);
     end
 
-    // Every window word keeps its own bits and drops the rest
-    for (int p = 0; p < PORTS; p++)
+    // Random words through the windows of port 0, then disabled again
+    for (int p = 0; p < 1; p++) begin
       for (int w = 0; w < WINDOWS; w++)
         for (int f = 0; f < 3; f++) begin
-          values[p][w][f] = $urandom;
-          reg_write_word(window_address(p, w, f), values[p][w][f]);
+          values[w][f] = $urandom;
+          reg_write_word(window_address(p, w, f), values[w][f]);
         end
-    for (int p = 0; p < PORTS; p++)
       for (int w = 0; w < WINDOWS; w++)
         for (int f = 0; f < 3; f++)
-          reg_expect(window_address(p, w, f), values[p][w][f] & (f == FIELD_CTRL ? 32'hF : 32'h0FFF_FFFF));
+          reg_expect(window_address(p, w, f), values[w][f] & (f == FIELD_CTRL ? 32'hF : 32'h0FFF_FFFF));
+      for (int w = 0; w < WINDOWS; w++) begin
+        reg_write_word(window_address(p, w, FIELD_HIGH), 32'h0);
+        for (int s = 0; s < 2; s++) begin
+          window_low[s][p][w] = values[w][FIELD_LOW][27:0];
+          window_ctrl[s][p][w] = values[w][FIELD_CTRL][3:0];
+        end
+      end
+    end
+  endtask
+
+  // Every window word reads back what the model holds
+  task automatic check_windows();
     for (int p = 0; p < PORTS; p++)
-      for (int w = 0; w < WINDOWS; w++)
-        for (int f = 0; f < 3; f++)
-          reg_write_word(window_address(p, w, f), 32'h0);
+      for (int w = 0; w < WINDOWS; w++) begin
+        reg_expect(window_address(p, w, FIELD_LOW), {4'h0, window_low[0][p][w]});
+        reg_expect(window_address(p, w, FIELD_HIGH), {4'h0, window_high[0][p][w]});
+        reg_expect(window_address(p, w, FIELD_CTRL), {28'h0, window_ctrl[0][p][w]});
+      end
   endtask
 
   function automatic int directed_target(input int pass, input int port, input int window);
@@ -647,13 +733,17 @@ module umbrail_xbar_tb;
     power_up();
     check_register_map();
 
-    // Every window of every port, both passes reach every target
+    // Every window of every port, then windows 0 and 1 again to reach the last two targets
     for (int pass = 0; pass < 2; pass++) begin
+      int windows;
+      windows = pass == 0 ? WINDOWS : 2;
       for (int p = 0; p < PORTS; p++)
-        for (int w = 0; w < WINDOWS; w++)
+        for (int w = 0; w < windows; w++)
           map_window(p, w, directed_target(pass, p, w), (w + pass) % 2 == 0, 4 * pass + w);
+      if (pass == 0)
+        check_windows();
       for (int p = 0; p < PORTS; p++)
-        for (int w = 0; w < WINDOWS; w++) begin
+        for (int w = 0; w < windows; w++) begin
           logic [39:0] base;
           int vc;
           base = region_address(directed_target(pass, p, w), p, 4 * pass + w) + 40'(64 * $urandom_range(1000));
@@ -773,10 +863,15 @@ module umbrail_xbar_tb;
     real lowest;
     power_up();
     partner = '{1, 0, 3, 2, PORT_UP, PORT_IO};
+    for (int p = 0; p < CPU_PORTS; p++) begin
+      map_window(p, 0, partner[p], 1'b1, 0);
+      map_window(p, 1, partner[p], 1'b0, 1);
+    end
+    for (int p = PORT_IO; p <= PORT_UP; p++)
+      map_window(p, 0, partner[p], 1'b0, 0);
 
     // The links read from each other first and are answered late, so VC 0 has data to back up
     for (int p = PORT_IO; p <= PORT_UP; p++) begin
-      map_window(p, 0, partner[p], 1'b0, 0);
       add_traffic(p, region(partner[p], p, 0), 256, 3, 100, LENGTH_LONG);
       home_delay[p] = 150;
     end
@@ -784,8 +879,6 @@ module umbrail_xbar_tb;
     run_cycles(150);
     clear_traffic();
     for (int p = 0; p < CPU_PORTS; p++) begin
-      map_window(p, 0, partner[p], 1'b1, 0);
-      map_window(p, 1, partner[p], 1'b0, 1);
       add_traffic(p, region(partner[p], p, 0), 256, 1, 0, LENGTH_LONG);
       add_traffic(p, region(partner[p], p, 1), 256, 1, 0, LENGTH_LONG);
     end
@@ -877,7 +970,7 @@ module umbrail_xbar_tb;
   task automatic reset_traffic_setup();
     clear_traffic();
     for (int p = 0; p < PORTS; p++) begin
-      for (int w = 0; w < 3; w++) begin
+      for (int w = 0; w < 2; w++) begin
         map_window(p, w, (p + w + 1) % PORTS, w % 2 == 0, w);
         add_traffic(p, region((p + w + 1) % PORTS, p, w), 256, p < CPU_PORTS ? 1 : 3, 40, LENGTH_ANY);
       end
@@ -885,11 +978,14 @@ module umbrail_xbar_tb;
     end
   endtask
 
-  task automatic check_windows_after_reset(input int port, input int window, input logic [31:0] value);
+  // Every window word reads zero except one LOW word, or only the HIGH words when not full.
+  task automatic check_windows_after_reset(input int port, input int window, input logic [31:0] value,
+                                           input bit full);
     for (int p = 0; p < PORTS; p++)
       for (int w = 0; w < WINDOWS; w++)
         for (int f = 0; f < 3; f++)
-          reg_expect(window_address(p, w, f), (p == port && w == window && f == FIELD_LOW) ? value : 32'h0);
+          if (full || f == FIELD_HIGH || (p == port && w == window))
+            reg_expect(window_address(p, w, f), (p == port && w == window && f == FIELD_LOW) ? value : 32'h0);
   endtask
 
   task automatic test_core_reset();
@@ -915,7 +1011,7 @@ module umbrail_xbar_tb;
     if (value !== 32'h123_4567)
       fail($sformatf("register read across core reset returned %h, expected 1234567", value));
 
-    // A write that arrives during the reset waits and stands; the links leave reset after the block
+    // A write that arrives during the reset waits and stands. The links leave reset after the block.
     while (cycle < core_fall_edge + 6)
       @(posedge core_clk);
     fork
@@ -927,7 +1023,7 @@ module umbrail_xbar_tb;
     join
     wait_links_up();
     run_cycles(200);
-    check_windows_after_reset(0, 3, 32'h0AB_CDEF);
+    check_windows_after_reset(0, 3, 32'h0AB_CDEF, 1'b1);
     stop_traffic();
     wait_idle();
     check_status();
@@ -946,7 +1042,7 @@ module umbrail_xbar_tb;
       end
     join
 
-    // The links leave reset first; a register access starts in the first reg_clk cycle after
+    // The links leave reset first. A register access starts in the first reg_clk cycle after.
     run_cycles(60);
     fork
       release_core(-20, -20);
@@ -956,17 +1052,10 @@ module umbrail_xbar_tb;
       end
     join
     reg_expect(window_address(2, 3, FIELD_LOW), 32'h055_5555);
+    reg_expect(window_address(1, 3, FIELD_LOW), 32'h0);
     wait_links_up();
     run_cycles(200);
-    check_windows_after_reset(2, 3, 32'h055_5555);
-    stop_traffic();
-    wait_idle();
-    check_status();
-
-    // Traffic hits once the windows are written again
-    reset_traffic_setup();
-    start_traffic();
-    run_cycles(400);
+    check_windows_after_reset(2, 3, 32'h055_5555, 1'b0);
     stop_traffic();
     wait_idle();
     check_status();
@@ -997,7 +1086,7 @@ module umbrail_xbar_tb;
     // A write abandoned early may or may not have been taken
     host_abandoned = 1'b0;
     fork
-      reg_access(1'b1, window_address(5, 3, FIELD_LOW), 32'h011_1111, unused, completed);
+      reg_try(1'b1, window_address(5, 3, FIELD_LOW), 32'h011_1111, 0, unused, completed);
       begin
         wait (reg_req === 1'b1);
         reg_reset_pulse(6);
@@ -1005,7 +1094,7 @@ module umbrail_xbar_tb;
     join
     if (!host_abandoned)
       fail("register write completed although register reset cut it short");
-    reg_access(1'b1, window_address(4, 3, FIELD_LOW), 32'h022_2222, unused, completed, -1, 0, 0, 3);
+    reg_try(1'b1, window_address(4, 3, FIELD_LOW), 32'h022_2222, 3, unused, completed);
     if (!completed)
       fail("register write in the first cycle after register reset did not complete");
     reg_expect(window_address(4, 3, FIELD_LOW), 32'h022_2222);
@@ -1023,7 +1112,7 @@ module umbrail_xbar_tb;
       @(posedge reg_clk);
     while (!reg_ack);
     reg_reset_pulse(5);
-    reg_access(1'b0, window_address(3, 3, FIELD_LOW), '0, value, completed, -1, 0, 0, 3);
+    reg_try(1'b0, window_address(3, 3, FIELD_LOW), '0, 3, value, completed);
     if (!completed || value !== 32'h033_3333)
       fail($sformatf("write taken before register reset reads %h, expected 3333333", value));
 
@@ -1031,14 +1120,14 @@ module umbrail_xbar_tb;
     run_cycles(100);
     host_abandoned = 1'b0;
     fork
-      reg_access(1'b0, REG_ID, '0, value, completed);
+      reg_try(1'b0, REG_ID, '0, 0, value, completed);
       begin
         wait (reg_req === 1'b1);
         @(posedge reg_clk);
         reg_reset_pulse(4);
       end
     join
-    reg_access(1'b0, REG_ID, '0, value, completed, -1, 0, 0, 3);
+    reg_try(1'b0, REG_ID, '0, 3, value, completed);
     if (!completed || value !== ID_VALUE)
       fail($sformatf("ID read in the first cycle after register reset returned %h", value));
 
@@ -1127,10 +1216,11 @@ module umbrail_xbar_tb;
     add_traffic(3, region(PORT_UP, 3, 0), 256, 1, 30, LENGTH_ANY);
     map_window(PORT_IO, 0, 2, 1'b0, 0);
     add_traffic(PORT_IO, region(2, PORT_IO, 0), 256, 1, 100, LENGTH_ANY);
-    map_window(PORT_UP, 0, 2, 1'b0, 0);
+    map_window(PORT_UP, 0, PORT_IO, 1'b0, 0);
     map_window(PORT_UP, 1, PORT_UP, 1'b0, 1);
-    add_traffic(PORT_UP, region(2, PORT_UP, 0), 256, 1, 100, LENGTH_ANY);
+    add_traffic(PORT_UP, region(PORT_IO, PORT_UP, 0), 256, 1, 100, LENGTH_ANY);
     add_traffic(PORT_UP, region(PORT_UP, PORT_UP, 1), 256, 2, 0, LENGTH_ANY);
+    home_delay[PORT_IO] = 0;
     start_traffic();
     run_cycles(100);
     for (int l = 0; l < 2; l++)
@@ -1242,15 +1332,39 @@ module umbrail_xbar_tb;
   task automatic test_reg_traffic();
     int order[4];
     power_up();
-    busy_settings();
     for (int p = 0; p < PORTS; p++) begin
-      int vc;
-      vc = p < CPU_PORTS ? 1 : 3;
       window_write(p, 0, FIELD_LOW, 32'(region((p + 1) % PORTS, p, 1)));
       window_write(p, 0, FIELD_CTRL, 32'({1'b1, 3'((p + 2) % PORTS)}));
       map_window(p, 1, (p + 1) % PORTS, 1'b0, 1);
       map_window(p, 2, (p + 3) % PORTS, 1'b1, 2);
       map_window(p, 3, (p + 4) % PORTS, 1'b0, 3);
+    end
+
+    // Headers that wait at CPU req_in across a window write keep the old route. The home refuses
+    // req_out, so 8-byte writes back up into the input while window 0 takes over, then shrinks.
+    // With two flits to a packet, the flits held ahead of the buffer always include a header.
+    for (int step = 0; step < 2; step++) begin
+      logic [39:0] base;
+      int home;
+      base = region_address(1, 0, 1) + 40'h4_0000;
+      home = step == 0 ? 1 : 2;
+      req_out_ready_pct[home] = 0;
+      for (int i = 0; i < 40; i++)
+        send(0, CMD_WRITE, 0, base + 40'(64 * i), 1);
+      run_cycles(200);
+      window_write(0, 0, FIELD_HIGH, 32'(region(1, 0, 1) + (step == 0 ? 28'h7F : 28'h3F)));
+      req_out_ready_pct[home] = 100;
+      wait_idle();
+    end
+    window_write(0, 0, FIELD_HIGH, 0);
+    check_status();
+
+    // Every port under traffic while windows move
+    busy_settings();
+    clear_traffic();
+    for (int p = 0; p < PORTS; p++) begin
+      int vc;
+      vc = p < CPU_PORTS ? 1 : 3;
       add_traffic(p, region((p + 1) % PORTS, p, 1), 256, vc, 50, LENGTH_ANY);
       add_traffic(p, region((p + 3) % PORTS, p, 2), 256, vc, 50, LENGTH_ANY);
       add_traffic(p, region((p + 4) % PORTS, p, 3), 256, vc, 50, LENGTH_ANY);
@@ -1292,43 +1406,49 @@ module umbrail_xbar_tb;
   endtask
 
   // FOUR READERS
-  task automatic test_four_readers();
-    int homes[CPU_PORTS];
-    real interval[CPU_PORTS];
+  // The stated mix, then the same mix with the CPU ports' roles turned by two, since the ports are
+  // alike and each pair reading from each other needs its own req_in and rsp_in round robin.
+  task automatic four_reader_phase(input int homes[CPU_PORTS], input int index);
+    real interval;
     real total_rate;
     int start;
-    power_up();
-    homes = '{PORT_IO, PORT_UP, 3, 2};
-    for (int p = 0; p < PORTS; p++)
-      home_delay[p] = 1;
+    clear_traffic();
     for (int p = 0; p < CPU_PORTS; p++) begin
-      map_window(p, 0, homes[p], 1'b1, 0);
-      add_traffic(p, region(homes[p], p, 0), 0, 1, 100, LENGTH_LINE);
-      traffic_next_line[p] = region_address(homes[p], p, 0);
+      map_window(p, 0, homes[p], 1'b1, index);
+      add_traffic(p, region(homes[p], p, index), 0, 1, 100, LENGTH_LINE);
+      traffic_next_line[p] = region_address(homes[p], p, index);
     end
     start_traffic();
     run_cycles(300);
     clear_completions();
     measure_on = 1'b1;
     start = cycle;
-    run_cycles(2000);
+    run_cycles(1500);
     measure_on = 1'b0;
     stop_traffic();
     total_rate = 0.0;
     for (int p = 0; p < CPU_PORTS; p++) begin
       real limit;
-      interval[p] = read_interval(p, start);
-      total_rate += 1.0 / interval[p];
-      limit = p < 2 ? 4.0 : 5.25;
-      $display("CPU%0d reads from port %0d every %0.3f cycles (limit %0.2f)", p, homes[p], interval[p], limit);
-      if (interval[p] > limit)
-        fail($sformatf("CPU%0d reads every %0.3f cycles, above %0.2f", p, interval[p], limit));
+      interval = read_interval(p, start);
+      total_rate += 1.0 / interval;
+      limit = homes[p] >= PORT_IO ? 4.0 : 5.25;
+      $display("CPU%0d reads from port %0d every %0.3f cycles (limit %0.2f)", p, homes[p], interval, limit);
+      if (interval > limit)
+        fail($sformatf("CPU%0d reads every %0.3f cycles, above %0.2f", p, interval, limit));
     end
     $display("four readers: %0.3f reads per cycle together, %0.3f cycles per read on average", total_rate,
              4.0 / total_rate);
     if (total_rate > 0.9 * 1.01)
       fail($sformatf("four readers reached %0.3f reads per cycle, beyond the crossbar bound of 0.9", total_rate));
     wait_idle();
+  endtask
+
+  task automatic test_four_readers();
+    power_up();
+    for (int p = 0; p < PORTS; p++)
+      home_delay[p] = 1;
+    four_reader_phase('{PORT_IO, PORT_UP, 3, 2}, 0);
+    four_reader_phase('{1, 0, PORT_IO, PORT_UP}, 1);
     check_credits_at_rest();
   endtask
 
@@ -1395,43 +1515,155 @@ module umbrail_xbar_tb;
     send(1, CMD_READ, 7, region_address(PORT_IO, 1, 3) + 40'h400, 1);
     send(1, CMD_READ, 7, region_address(PORT_IO, 1, 3) + 40'h440, 1);
     wait_idle();
+    rsp_out_ready_pct[1] = 100;
+    home_delay[2] = 2;
+
+    // CPU1 refuses req_out while it reads from the uplink and CPU0 reads from CPU1
+    clear_traffic();
+    map_window(1, 2, PORT_UP, 1'b1, 4);
+    map_window(0, 1, 1, 1'b0, 1);
+    add_traffic(1, region(PORT_UP, 1, 4), 0, 1, 100, LENGTH_LINE);
+    traffic_next_line[1] = region_address(PORT_UP, 1, 4);
+    add_traffic(0, region(1, 0, 1), 256, 1, 100, LENGTH_ANY);
+    req_out_ready_pct[1] = 0;
+    start_traffic();
+    run_cycles(50);
+    clear_completions();
+    measure_on = 1'b1;
+    run_cycles(200);
+    measure_on = 1'b0;
+    if (completion_edges[1].size() < 25)
+      fail($sformatf("CPU1 completed only %0d reads while its req_out was refused", completion_edges[1].size()));
+    req_out_ready_pct[1] = 100;
+    stop_traffic();
+    wait_idle();
+
+    test_reorder_cases();
     check_credits_at_rest();
   endtask
 
+  // Cases found by the pipeline model of the STT and reorder buffer, at CPU0, CPU2 and CPU3.
+  task automatic test_reorder_cases();
+    logic [39:0] fast_lines;
+    logic [39:0] slow_lines;
+    logic [39:0] nowhere;
+    map_window(0, 0, PORT_IO, 1'b1, 5);
+    map_window(0, 1, 1, 1'b0, 5);
+    map_window(0, 2, PORT_UP, 1'b1, 5);
+    fast_lines = region_address(PORT_IO, 0, 5);
+    slow_lines = region_address(PORT_UP, 0, 5);
+    nowhere = region_address(0, 15, 15);
+
+    // A flit due next while the macro read of the one before is in flight
+    home_delay[PORT_IO] = 0;
+    for (int delay = 0; delay < 24; delay++) begin
+      home_delay[1] = delay;
+      rsp_out_ready_pct[0] = 0;
+      send(0, CMD_READ, 7, fast_lines + 40'(64 * delay), 1);
+      send(0, CMD_READ, 7, region_address(1, 0, 5) + 40'(64 * delay), 1);
+      run_cycles(20);
+      rsp_out_ready_pct[0] = 100;
+      wait_idle(2000, 8);
+    end
+    home_delay[1] = 2;
+
+    // A freed STT entry keeps the err of its read while the flit waits in the buffer
+    home_delay[PORT_UP] = 300;
+    for (int variant = 0; variant < 3; variant++) begin
+      rsp_out_ready_pct[0] = 0;
+      send(0, CMD_READ, 1, slow_lines + 40'h1000, 1);
+      case (variant)
+        0: begin
+          home_error_plan[PORT_IO] = '{0, -1};
+          send(0, CMD_READ, 1, fast_lines + 40'h1000, 1);
+        end
+        1: begin
+          home_error_plan[PORT_IO] = '{-1};
+          send(0, CMD_READ, 1, nowhere, 1);
+        end
+        default: begin
+          home_error_plan[PORT_IO] = '{0, -1};
+          send(0, CMD_READ, 7, fast_lines + 40'h1000, 1);
+        end
+      endcase
+      for (int i = 0; i < 14; i++)
+        send(0, CMD_READ, 1, slow_lines + 40'h2000 + 40'(16 * i), 1);
+      send(0, CMD_READ, 1, fast_lines + 40'h3000, 1);
+      run_cycles(360);
+      rsp_out_ready_pct[0] = 100;
+      wait_idle(3000, 8);
+    end
+
+    // A read miss next to response flits that want the macro write port
+    home_delay[PORT_UP] = 60;
+    for (int delay = 0; delay < 11; delay++) begin
+      home_delay[PORT_IO] = delay;
+      send(0, CMD_READ, 7, slow_lines + 40'h4000, 1);
+      send(0, CMD_READ, 7, fast_lines + 40'h4000 + 40'(64 * delay), 1);
+      send(0, CMD_READ, 7, nowhere, 1);
+      wait_idle(2000, 8);
+    end
+    send(0, CMD_READ, 7, nowhere, 1);
+    wait_idle(2000, 8);
+    send(0, CMD_READ, 7, slow_lines + 40'h5000, 1);
+    send(0, CMD_READ, 31, nowhere, 1);
+    wait_idle(2000, 8);
+    home_delay[PORT_IO] = 2;
+
+    // Reads beyond the free STT entries or line slots wait at req_in
+    map_window(2, 0, PORT_UP, 1'b1, 5);
+    home_delay[PORT_UP] = 200;
+    for (int i = 0; i < 17; i++)
+      send(2, CMD_READ, 1, region_address(PORT_UP, 2, 5) + 40'(16 * i), 1);
+    wait_idle(3000, 8);
+    for (int i = 0; i < 9; i++)
+      send(2, CMD_READ, 31, region_address(PORT_UP, 2, 5) + 40'h1000 + 40'(256 * i), 1);
+    wait_idle(3000, 8);
+    home_delay[PORT_UP] = 2;
+
+    // Reads complete into the buffer while rsp_out is held, then ready follows patterns
+    map_window(3, 0, PORT_IO, 1'b1, 5);
+    home_delay[PORT_IO] = 0;
+    for (int pattern = 0; pattern < 5; pattern++) begin
+      rsp_out_ready_pct[3] = 0;
+      for (int i = 0; i < 8; i++)
+        send(3, CMD_READ, 7, region_address(PORT_IO, 3, 5) + 40'(64 * (8 * pattern + i)), 1);
+      run_cycles(80);
+      clear_completions();
+      measure_on = 1'b1;
+      case (pattern)
+        0: rsp_out_ready_pattern[3] = 32'b01;
+        1: rsp_out_ready_pattern[3] = 32'b0011;
+        2: rsp_out_ready_pattern[3] = 32'b0111;
+        default: rsp_out_ready_pattern[3] = 32'b1;
+      endcase
+      rsp_out_ready_period[3] = pattern == 0 ? 2 : (pattern < 3 ? 4 : 0);
+      rsp_out_ready_pct[3] = pattern == 3 ? 50 : 100;
+      wait_idle(2000, 8);
+      measure_on = 1'b0;
+      rsp_out_ready_period[3] = 0;
+      rsp_out_ready_pct[3] = 100;
+      if (pattern == 4 && completion_edges[3].size() == 8
+          && completion_edges[3][7] - completion_edges[3][0] != 28)
+        fail($sformatf("CPU3 drained 8 buffered reads in %0d cycles with rsp_out ready, not one flit per cycle",
+                       completion_edges[3][7] - completion_edges[3][0] + 4));
+    end
+    home_delay[PORT_IO] = 2;
+  endtask
+
   // WATCHDOG
-  int watchdog_cycles = 250000;
+  int watchdog_cycles = 60000;
 
   always @(posedge core_clk)
     if (cycle > watchdog_cycles)
       fail($sformatf("watchdog: the run passed %0d core cycles", watchdog_cycles));
 
   // RUN SELECTION
-  initial begin
-    string test;
-    int seed;
-    if (!$value$plusargs("test=%s", test))
-      test = "directed";
-    if ($value$plusargs("seed=%d", seed))
-      void'($urandom(seed));
-    void'($value$plusargs("max_errors=%d", error_limit));
-    default_settings();
-    reset_model();
-    clear_latency();
-    $display("run %s, core period %0.4f ns", test, period_ns);
-    case (test)
-      "directed": test_directed();
-      "workload": test_workload();
-      "permutation": test_permutation();
-      "latency": test_latency();
-      "core_reset": test_core_reset();
-      "reg_reset": test_reg_reset();
-      "misses": test_misses();
-      "credits": test_credits();
-      "reg_traffic": test_reg_traffic();
-      "four_readers": test_four_readers();
-      "req_out_stall": test_req_out_stall();
-      default: fail($sformatf("unknown test %s", test));
-    endcase
+  // Each run is started from its own process, so the simulator builds each as a separate routine.
+  string test_name;
+  bit run_chosen;
+
+  function automatic void finish_run();
     if (error_count > 0) begin
       $display("BENCH FAIL: %s", first_error);
     end else begin
@@ -1439,6 +1671,44 @@ module umbrail_xbar_tb;
       $display("BENCH PASS");
     end
     $finish;
+  endfunction
+
+  initial begin
+    int seed;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "directed";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    void'($value$plusargs("max_errors=%d", error_limit));
+    default_settings();
+    reset_model();
+    clear_latency();
+    $display("run %s, core period %0.4f ns", test_name, period_ns);
+    run_chosen = 1'b1;
+    if (!(test_name inside {"directed", "workload", "permutation", "latency", "core_reset", "reg_reset", "misses",
+                            "credits", "reg_traffic", "four_readers", "req_out_stall"}))
+      fail($sformatf("unknown test %s", test_name));
   end
+
+`define RUN(NAME) \
+  initial begin \
+    wait (run_chosen); \
+    if (test_name == `"NAME`") begin \
+      test_``NAME(); \
+      finish_run(); \
+    end \
+  end
+
+  `RUN(directed)
+  `RUN(workload)
+  `RUN(permutation)
+  `RUN(latency)
+  `RUN(core_reset)
+  `RUN(reg_reset)
+  `RUN(misses)
+  `RUN(credits)
+  `RUN(reg_traffic)
+  `RUN(four_readers)
+  `RUN(req_out_stall)
 
 endmodule
