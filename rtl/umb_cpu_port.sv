@@ -92,9 +92,16 @@ module umb_cpu_port
   logic [1:0] req_stored_next;
   logic req_head_clk;
   logic req_spare_clk;
+  /* verilator lint_off UNUSEDSIGNAL */
+  header_t pin_header;                                 // command, length and address only
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic pin_first;                                     // a header is taken
+  logic [4:0] pin_data_left;
 
   assign req_in_ready = req_ready && !rst;
   assign req_push = req_in_valid && req_in_ready;
+  assign pin_header = header_t'(req_in_data);
+  assign pin_first = req_push && pin_data_left == '0;
   assign req_load_head = (req_push && (!req_head_valid || (req_pop && !req_spare_valid)))
                       || (req_pop && req_spare_valid);
   assign req_load_spare = req_push && req_head_valid && (!req_pop || req_spare_valid);
@@ -282,9 +289,60 @@ module umb_cpu_port
     end
   end
 
+  // ROUTE AT THE TAKE
+  // A header is compared with the windows in the cycle after req_in takes it, from a copy of
+  // its address and length, and the result stays with the header while it waits in the stage.
+  // A window write lands at least two core edges after reg_req rises, so a header taken before
+  // that keeps the old route, however long the buffer holds it back. The compare runs whether or
+  // not the head is granted, so the grant never sits in front of it.
+  logic [ADDR_BITS-1:3] compare_address;
+  logic [4:0] compare_length;
+  logic compare_clk;
+  logic push_to_head;
+  logic fresh_head;                                    // head took a header at the last edge
+  logic fresh_spare;                                   // spare took a header at the last edge
+  window_route_t compare_route;
+  window_route_t head_route;
+  window_route_t spare_route;
+
+  assign push_to_head = req_push && !req_spare_valid && (!req_head_valid || req_pop);
+
+  umb_clock_gate u_compare_gate (
+    .clk         (clk),
+    .enable      (pin_first || rst),
+    .test_enable (scan_en),
+    .gated_clk   (compare_clk)
+  );
+
+  // Qualified by the fresh flags.
+  always_ff @(posedge compare_clk) begin
+    compare_address <= pin_header.address[ADDR_BITS-1:3];
+    compare_length <= pin_header.length;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fresh_head <= 1'b0;
+      fresh_spare <= 1'b0;
+    end else begin
+      fresh_head <= pin_first && push_to_head;
+      fresh_spare <= pin_first && req_load_spare;
+    end
+  end
+
+  // Kept routes are read only for a header that is no longer fresh.
+  always_ff @(posedge clk) begin
+    if (req_pop && req_spare_valid) begin
+      head_route <= fresh_spare ? compare_route : spare_route;
+    end else if (fresh_head) begin
+      head_route <= compare_route;
+    end
+    if (fresh_spare) begin
+      spare_route <= compare_route;
+    end
+  end
+
   // ROUTE INPUT
-  // The route stage compares the request head with the windows whether or not it is granted,
-  // so the grant never sits in front of the compare.
   header_t req_tagged;
 
   // table index as the tag id
@@ -315,6 +373,11 @@ module umb_cpu_port
     .in_err           (rsp_head_word[RSP_BITS-1]),
     .in_response      (grant_rsp),
     .in_vc            (2'd0),
+    .compare_address  (compare_address),
+    .compare_length   (compare_length),
+    .in_held          (!fresh_head),
+    .in_held_route    (head_route),
+    .compare_route    (compare_route),
     .win_low          (win_low),
     .win_high         (win_high),
     .win_ctrl         (win_ctrl),
@@ -441,13 +504,8 @@ module umb_cpu_port
   localparam int OPEN_SLOT_BITS = $clog2(ROB_SLOTS + 1);
   localparam int MOST_SLOTS = int'(line_slots(5'd31));
 
-  /* verilator lint_off UNUSEDSIGNAL */
-  header_t pin_header;                                 // command and length only
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic pin_first;
   logic pin_read;
   logic data_follows;
-  logic [4:0] pin_data_left;
   logic taken_read;                                    // a read header was taken at the last edge
   logic [2:0] taken_slots;
   logic [OPEN_ENTRY_BITS-1:0] entries_open;
@@ -460,8 +518,6 @@ module umb_cpu_port
   logic room_alone;
   logic room_after_header;
 
-  assign pin_header = header_t'(req_in_data);
-  assign pin_first = req_push && pin_data_left == '0;
   assign pin_read = pin_first && pin_header.command == CMD_READ;
   assign data_follows = req_push ? (pin_data_left > 5'd1 || (pin_first && pin_header.command != CMD_READ))
                                  : pin_data_left != '0;

@@ -91,9 +91,10 @@ module umb_input_buffer
   // READ-AHEAD CHOICE
   // One read a cycle serves all three VCs. The VC that pops now goes first,
   // because it needs this read to send again two cycles later. A popped VC
-  // always gets its read, so a VC with flits in the SRAM never has an empty
-  // queue with no read in flight. The read for a win of the chosen VC and the
-  // read without one are both formed ahead of the grant, which only picks one.
+  // gets its read unless its queue keeps a flit after the pop, so a VC with
+  // flits in the SRAM never has an empty queue with no read in flight. The
+  // read for a win of each VC and the read without one are all formed ahead
+  // of the grant, which only picks one.
   logic [VCS-1:0] fill;
   logic [VCS-1:0] fill_pick;
   logic [VCS-1:0] pop_ready;
@@ -114,11 +115,59 @@ module umb_input_buffer
     for (int v = 0; v < VCS; v++) begin
       fill_address = fill_address | (fill_pick[v] ? read_pointer[v] : 7'd0);
     end
-    chosen_read = chosen & pop_ready;
-    won_read = (chosen_read != '0) ? chosen_read : fill_pick;
-    won_address = fill_address;
+  end
+
+  // HANDOVER AT A TAIL
+  // A VC that streams from the SRAM takes every read, so a VC that waits for
+  // the same output with only its head loaded would lose a cycle after its
+  // header. When a tail is granted and its VC still has a flit for the next
+  // cycle, the read goes to the waiting VC instead, which the round robin
+  // serves next.
+  logic [VCS-1:0] waiting;                  // head loaded, no next, no read in flight
+  logic [VCS-1:0] handover;
+  logic [VCS-1:0][VCS-1:0] claim_read;      // read that a win of each VC makes
+  logic [VCS-1:0][6:0] claim_address;
+
+  always_comb begin
     for (int v = 0; v < VCS; v++) begin
-      won_address = (chosen_read[v]) ? read_pointer[v] : won_address;
+      waiting[v] = fill[v] && head_full[v];
+    end
+    for (int v = 0; v < VCS; v++) begin
+      logic [VCS-1:0] takers;
+      logic [VCS-1:0] taker_pick;
+      logic [6:0] taker_address;
+
+      for (int u = 0; u < VCS; u++) begin
+        takers[u] = u != v && waiting[u] && head_dest[u] == head_dest[v];
+      end
+      taker_pick = takers & ~(takers - 3'd1);
+      taker_address = '0;
+      for (int u = 0; u < VCS; u++) begin
+        taker_address = taker_address | (taker_pick[u] ? read_pointer[u] : 7'd0);
+      end
+      handover[v] = pop_ready[v] && head_last[v] && (next_full[v] || inflight[v]) && takers != '0;
+
+      if (handover[v]) begin
+        claim_read[v] = taker_pick;
+        claim_address[v] = taker_address;
+      end else if (pop_ready[v]) begin
+        claim_read[v] = VCS'(1) << v;
+        claim_address[v] = read_pointer[v];
+      end else begin
+        claim_read[v] = fill_pick;
+        claim_address[v] = fill_address;
+      end
+    end
+  end
+
+  // The allocator chooses at most one VC, and a grant lies inside the choice.
+  always_comb begin
+    chosen_read = chosen & pop_ready;
+    won_read = '0;
+    won_address = '0;
+    for (int v = 0; v < VCS; v++) begin
+      won_read = won_read | (chosen[v] ? claim_read[v] : '0);
+      won_address = won_address | (chosen[v] ? claim_address[v] : 7'd0);
     end
     won = grant != '0;
     read = won ? won_read : fill_pick;

@@ -82,11 +82,18 @@ module umb_link_port
   end
 
   // ROUTE
+  // A link flit never waits ahead of the route register, so its header is compared as it stands.
+  /* verilator lint_off UNUSEDSIGNAL */
+  header_t in_header;                                // address and length only
+  /* verilator lint_on UNUSEDSIGNAL */
   logic route_valid;
   logic [1:0] route_region;
   flit_t route_flit;
   logic route_dropped;
   logic [4:0] unused_miss_id;
+  window_route_t unused_compare;                     // the link keeps no route
+
+  assign in_header = header_t'(in_flit);
 
   umb_route #(
     .PORT (PORT),
@@ -102,6 +109,11 @@ module umb_link_port
     .in_err           (in_err),
     .in_response      (in_vc == 2'(VC_RSP)),
     .in_vc            (in_vc),
+    .compare_address  (in_header.address[ADDR_BITS-1:3]),
+    .compare_length   (in_header.length),
+    .in_held          (1'b0),
+    .in_held_route    ('0),
+    .compare_route    (unused_compare),
     .win_low          (win_low),
     .win_high         (win_high),
     .win_ctrl         (win_ctrl),

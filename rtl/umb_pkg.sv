@@ -49,6 +49,13 @@ package umb_pkg;
     logic [1:0] command;
   } header_t;
 
+  // WINDOW COMPARE RESULT
+  typedef struct packed {
+    logic hit;
+    logic fast;
+    logic [2:0] port;
+  } window_route_t;
+
   // CROSSBAR FLIT
   // 128 data bits and 16 sideband bits, as the flit crosses the switch.
   typedef struct packed {

@@ -20,6 +20,15 @@ module umb_route
   input  logic in_response,
   input  logic [1:0] in_vc,
 
+  // COMPARE
+  // A CPU port compares a copy of the header that it loads when req_in takes the header, and
+  // keeps the result with the header while it waits. in_held selects the kept result.
+  input  logic [ADDR_BITS-1:3] compare_address,
+  input  logic [4:0] compare_length,
+  input  logic in_held,
+  input  window_route_t in_held_route,
+  output window_route_t compare_route,
+
   // WINDOWS
   input  logic [WINDOWS-1:0][PAGE_BITS-1:0] win_low,
   input  logic [WINDOWS-1:0][PAGE_BITS-1:0] win_high,
@@ -42,13 +51,13 @@ module umb_route
   logic [4:0] header_flits;
 
   assign header = header_t'(in_data);
-  assign first_page = header.address[ADDR_BITS-1:PAGE_LSB];
+  assign first_page = compare_address[ADDR_BITS-1:PAGE_LSB];
   assign header_flits = data_flits(header.length);
 
   // The last byte is address + 8 * (length + 1) - 1, so its 8-byte index is
   // address[39:3] + length. A packet spans at most two pages, and the carry
   // out of the page offset tells whether the last byte is on the next page.
-  assign page_carry = 1'((10'(header.address[PAGE_LSB-1:3]) + 10'(header.length)) >> 9);
+  assign page_carry = 1'((10'(compare_address[PAGE_LSB-1:3]) + 10'(compare_length)) >> 9);
 
   // WINDOW COMPARE
   // A carry with first_page at the top of the address space gives no hit,
@@ -74,16 +83,30 @@ module umb_route
     end
   end
 
+  always_comb begin
+    compare_route = '0;
+    for (int w = WINDOWS - 1; w >= 0; w--) begin
+      if (window_hit[w]) begin
+        compare_route.hit = 1'b1;
+        compare_route.port = window_port[w];
+        compare_route.fast = window_fast[w];
+      end
+    end
+  end
+
+  // ROUTE CHOICE
+  // The kept result is the last candidate of the window priority, and in_held, a flop, masks
+  // the windows, so the late compare outputs meet no select of their own.
   logic hit;
   logic [2:0] hit_port;
   logic hit_fast;
 
   always_comb begin
-    hit = 1'b0;
-    hit_port = '0;
-    hit_fast = 1'b0;
+    hit = in_held && in_held_route.hit;
+    hit_port = in_held_route.port;
+    hit_fast = in_held_route.fast;
     for (int w = WINDOWS - 1; w >= 0; w--) begin
-      if (window_hit[w]) begin
+      if (window_hit[w] && !in_held) begin
         hit = 1'b1;
         hit_port = window_port[w];
         hit_fast = window_fast[w];
