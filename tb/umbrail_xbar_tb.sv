@@ -933,6 +933,8 @@ module umbrail_xbar_tb;
     wait_idle();
     check_credits_at_rest();
     $display("FIGURE output_flits_per_cycle %0.3f", lowest);
+    if (lowest < 1.0)
+      fail($sformatf("an output carried %0.3f flits per cycle from backed-up inputs, not one", lowest));
   endtask
 
   // LATENCY
@@ -1300,6 +1302,36 @@ module umbrail_xbar_tb;
     wait_idle();
     check_credits_at_rest();
 
+    // Responses wait for VC 0 credit at a link output whose request VCs still have credit. Each
+    // link reads from itself, from the other link and from a CPU. One output is held at a time,
+    // so that responses to the other output do not block the input VC ahead of them.
+    clear_traffic();
+    map_window(PORT_IO, 2, PORT_IO, 1'b0, 7);
+    map_window(PORT_IO, 3, 0, 1'b1, 7);
+    map_window(PORT_UP, 2, PORT_UP, 1'b0, 7);
+    map_window(PORT_UP, 3, 1, 1'b1, 7);
+    add_traffic(PORT_IO, region(PORT_IO, PORT_IO, 7), 256, 3, 100, LENGTH_ANY);
+    add_traffic(PORT_IO, region(PORT_UP, PORT_IO, 5), 256, 3, 100, LENGTH_ANY);
+    add_traffic(PORT_IO, region(0, PORT_IO, 7), 256, 3, 100, LENGTH_ANY);
+    add_traffic(PORT_UP, region(PORT_UP, PORT_UP, 7), 256, 3, 100, LENGTH_ANY);
+    add_traffic(PORT_UP, region(PORT_IO, PORT_UP, 5), 256, 3, 100, LENGTH_ANY);
+    add_traffic(PORT_UP, region(1, PORT_UP, 7), 256, 3, 100, LENGTH_ANY);
+    start_traffic();
+    for (int l = 0; l < 2; l++) begin
+      link_credit_hold[l][0] = 1'b1;
+      u_io_partner.drained[0] = 1'b0;
+      u_up_partner.drained[0] = 1'b0;
+      run_cycles(250);
+      if (!(l == 0 ? u_io_partner.drained[0] : u_up_partner.drained[0]))
+        fail($sformatf("responses did not use every VC 0 credit of link output %0d while its returns were held",
+                       PORT_IO + l));
+      link_credit_hold[l][0] = 1'b0;
+      run_cycles(100);
+    end
+    stop_traffic();
+    wait_idle();
+    check_credits_at_rest();
+
     // Write misses still return their credits
     for (int i = 0; i < 60; i++) begin
       send(PORT_IO, CMD_WRITE, 3, region_address(0, 15, 15) + 40'(64 * i), 1 + i % 2);
@@ -1539,7 +1571,63 @@ module umbrail_xbar_tb;
     wait_idle();
 
     test_reorder_cases();
+    test_stt_entries();
     check_credits_at_rest();
+  endtask
+
+  // Every STT entry of every CPU port holds a read whose flits wait in the reorder buffer, so
+  // each entry's length, base and err are used once rsp_out is released. An err on a middle
+  // flit must still reach the last flit.
+  task automatic test_stt_entries();
+    int homes[CPU_PORTS];
+    int lengths[4];
+    int second_flit[$];
+    homes = '{PORT_IO, PORT_UP, PORT_IO, PORT_UP};
+    lengths = '{1, 7, 15, 3};
+    for (int p = 0; p < CPU_PORTS; p++)
+      map_window(p, 3, homes[p], 1'b0, 6);
+    for (int h = PORT_IO; h <= PORT_UP; h++) begin
+      home_delay[h] = 0;
+      home_shuffle[h] = 1'b1;
+      home_interleave[h] = 1'b1;
+    end
+
+    // Same length everywhere, err on the second flit of each read
+    for (int i = 0; i < 2 * (STT_ENTRIES + 1); i++)
+      second_flit.push_back(1);
+    for (int h = PORT_IO; h <= PORT_UP; h++)
+      home_error_plan[h] = second_flit;
+    for (int p = 0; p < CPU_PORTS; p++) begin
+      rsp_out_ready_pct[p] = 0;
+      for (int i = 0; i <= STT_ENTRIES; i++)
+        send(p, CMD_READ, 7, region_address(homes[p], p, 6) + 40'(64 * i), 2);
+    end
+    run_cycles(200);
+    for (int p = 0; p < CPU_PORTS; p++)
+      rsp_out_ready_pct[p] = 100;
+    wait_idle(3000, 8);
+
+    // Mixed lengths and error plans, rsp_out released part way and then stalling at random
+    for (int h = PORT_IO; h <= PORT_UP; h++)
+      home_error_plan[h] = '{-1, 0, 5, ERROR_ALL, -1, 2, 1, -1};
+    for (int p = 0; p < CPU_PORTS; p++) begin
+      rsp_out_ready_pct[p] = 0;
+      for (int i = 0; i <= STT_ENTRIES; i++)
+        send(p, CMD_READ, 5'(lengths[(i + p) % 4]), region_address(homes[p], p, 6) + 40'h2000 + 40'(256 * i), 2);
+    end
+    run_cycles(60);
+    for (int p = 0; p < CPU_PORTS; p++)
+      rsp_out_ready_pct[p] = 50;
+    wait_idle(3000, 8);
+
+    for (int p = 0; p < CPU_PORTS; p++)
+      rsp_out_ready_pct[p] = 100;
+    for (int h = PORT_IO; h <= PORT_UP; h++) begin
+      home_error_plan[h] = {};
+      home_delay[h] = 2;
+      home_shuffle[h] = 1'b0;
+      home_interleave[h] = 1'b0;
+    end
   endtask
 
   // Cases found by the pipeline model of the STT and reorder buffer, at CPU0, CPU2 and CPU3.
