@@ -300,7 +300,16 @@ Clock tree
 
 One core tree runs from the north-middle pin to a root at the centre. The SRAM
 clock pins hang on the register tree. A small ``reg_clk`` tree serves the
-register port. The ECO freezes the tree but is signed off at 850 MHz, where
+register port.
+
+The allocation loop ends on the enables of the input buffers' clock gates, and
+a clock gate's clock pin arrives ahead of its registers by the delay of
+everything below it. A gate that fed 144 head registers through its own
+buffer tree was clocked about 270 ps early, which the loop cannot give. Before
+the tree is built, every gate with more than 16 registers is therefore copied
+once for each group of 16 nearby registers (split by location), and each copy
+drives its group directly. The copies share the enable and test enable, so the
+logic is unchanged. About 1,150 copies are added to the 580 gates. The ECO freezes the tree but is signed off at 850 MHz, where
 the port-register window is 5% of the period, so the base tree must already
 meet it.
 
@@ -340,6 +349,10 @@ The specification allows at most 25% SLVT cells. The base revision is held
 to 20% by the project's own check, so that the ECO, which may touch at most
 5% of instances, can still swap cells to SLVT within the cap. The ECO revision
 is held to 25%.
+
+Synthesis and placement use RVT and LVT only. SLVT cells are read from the
+clock tree on, and only the last setup repair of the tree and global-route
+stages may use them, so that they go only to paths that still fail.
 
 ======================= ============ =================================
 Revision                SLVT cap     Cells at the planned 50,000

@@ -1,9 +1,23 @@
 # PROJECT CHECKS
-# scan-shift takes 3_place.v, or the netlist of 3_1_gplace.odb before that, and does not run the flow itself.
-.PHONY: four-state scan-shift
+# None of these targets runs the flow. four-state reads the RTL of FOUR_STATE_TREE or of this
+# checkout. scan-shift takes SCAN_NETLIST, or else 3_place.v, or the netlist of 3_1_gplace.odb.
+# floorplan-check reads PLACED_DB and the 2_floorplan.odb beside it.
+.PHONY: four-state scan-shift slvt-final floorplan-check
+
+FOUR_STATE_TREE ?=
+SCAN_NETLIST ?=
+FINAL_NETLIST ?= $(BUILD_DIR)/6_final.v
+FINAL_SLVT_LIMIT ?= 25
+PLACED_DB ?= $(BUILD_DIR)/3_1_gplace.odb
 
 four-state:
-	scripts/four_state.sh
+	scripts/four_state.sh $(FOUR_STATE_TREE)
 
 scan-shift:
-	scripts/scan_shift.sh
+	scripts/scan_shift.sh $(SCAN_NETLIST)
+
+slvt-final:
+	python3 scripts/slvt_share.py $(FINAL_NETLIST) $(FINAL_SLVT_LIMIT)
+
+floorplan-check:
+	CHECK_PLACED_DB=$(PLACED_DB) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl

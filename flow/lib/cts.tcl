@@ -52,9 +52,21 @@ report_clock_skew -setup >> $reports/4_cts.latency.txt
 report_clock_skew -hold >> $reports/4_cts.latency.txt
 
 # TIMING REPAIR
+# The split clock gates load their enable nets and the scan enable tree again, so the design
+# rules come first, with the scan enable case lifted as in placement.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# Setup repair takes about 2.5 s a move at this size, so each pass is bounded: the worst
+# paths first, then the other failing endpoints. Global route repairs again.
+allow_repair_vt
+repair_timing -setup -repair_tns 0 -max_iterations 200 -verbose
+repair_timing -setup -repair_tns 100 -max_iterations 300 -verbose
+bar_repair_vt
+
 # Hold repair may use the HB delay cells, which the dont-use list bars with the other weak
 # cells. One delay cell replaces three or four BUFx2 on a hold path.
-repair_timing -setup -repair_tns 100
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 5
 set_dont_use $dont_use_cells

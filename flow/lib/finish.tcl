@@ -6,7 +6,7 @@ set top [[ord::get_db_block] getName]
 # A filler must carry the implant of its neighbours, so every fill cell is taken in each
 # threshold voltage of the set.
 set fillers {}
-foreach vt $vt_list {
+foreach vt [concat $vt_list $repair_vt] {
   set tag [string map {SLVT SL LVT L RVT R} $vt]
   foreach cell $fill_cells {
     lappend fillers [regsub {_[A-Z]+$} $cell _$tag]
@@ -40,7 +40,7 @@ file rename -force $build_dir/6_final.v.part $build_dir/6_final.v
 # GDS
 # KLayout reads the LEF paths of its technology file relative to the DEF, so the file is
 # written beside the DEF with relative paths.
-set lef_files [concat [list $tech_lef] [cell_lef_files] [list $macro_lef]]
+set lef_files [concat [list $tech_lef] [cell_lef_files] [list $repair_vt_lef $macro_lef]]
 set handle [open $platform_dir/KLayout/asap7.lyt]
 set technology [read $handle]
 close $handle
@@ -54,7 +54,7 @@ puts -nonewline $handle $technology
 close $handle
 
 set gds_files {}
-foreach vt $vt_list {
+foreach vt [concat $vt_list $repair_vt] {
   lappend gds_files $platform_dir/gds/asap7sc7p5t_28_[string map {SLVT SL LVT L RVT R} $vt]_220121a.gds
 }
 

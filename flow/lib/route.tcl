@@ -13,7 +13,12 @@ estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
 set_dont_use $dont_use_cells
 repair_design
-repair_timing -setup -repair_tns 100
+
+# Bounded as in the tree stage, at about 2.5 s a move.
+allow_repair_vt
+repair_timing -setup -repair_tns 0 -max_iterations 200 -verbose
+repair_timing -setup -repair_tns 100 -max_iterations 300 -verbose
+bar_repair_vt
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 5
 set_dont_use $dont_use_cells

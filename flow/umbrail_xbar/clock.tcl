@@ -13,6 +13,75 @@ set cts_args [list \
   -sink_clustering_enable \
   -repair_clock_nets]
 
+# CLOCK GATE SPLIT
+# A gate that drives a whole buffer tree has its clock pin that tree's delay ahead of its
+# registers, and the allocation loop ends on the gate enables (240 ps short in the first tree).
+# Gates with more registers than clock_gate_sinks are copied, one copy for each group of nearby
+# registers, so that every gate drives its registers without buffers below it.
+set clock_gate_cell ICGx2_ASAP7_75t_L
+set clock_gate_sinks 16
+
+proc split_sinks {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks { lindex [$sink getAvgXY] 1 }]
+  set ys [lmap sink $sinks { lindex [$sink getAvgXY] 2 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index 0 [lmap sink $sinks { list [lindex [$sink getAvgXY] $axis] $sink }]]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lmap item [lrange $sorted 0 [expr {$half - 1}]] { lindex $item 1 }]
+  set high [lmap item [lrange $sorted $half end] { lindex $item 1 }]
+  return [concat [split_sinks $low $limit] [split_sinks $high $limit]]
+}
+
+set block [ord::get_db_block]
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+set gates [lsearch -all -inline -glob [lmap inst [$block getInsts] {
+  expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : ""}
+}] ?*]
+set copies 0
+foreach gate $gates {
+  $gate swapMaster $gate_master
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks [lsearch -all -inline -not -exact [$gated_net getITerms] [$gate findITerm GCLK]]
+  set groups [split_sinks $sinks $clock_gate_sinks]
+  set index 0
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      lassign [$sink getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    if {$index == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block $gate_master [$gate getName]_copy$index]
+      set copy_net [odb::dbNet_create $block [$gated_net getName]_copy$index]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$copy findITerm GCLK] connect $copy_net
+      foreach sink $group {
+        $sink disconnect
+        $sink connect $copy_net
+      }
+      incr copies
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+}
+global_connect
+detailed_placement
+puts "clock gates: [llength $gates], copies added: $copies"
+
 # CLOCK ROOTS
 # Each clock pin drives one buffer, placed where its tree is to start. The builder then
 # grows the tree from that buffer and leaves the wire from the pin alone.

@@ -1,0 +1,69 @@
+# SIGN-OFF
+# The whole run comes first and then every own check, each to its end, so that one failure does
+# not hide another. The target fails if signoff or any own check failed. A signoff verdict of OPEN
+# (every failure listed in signoff/pending) counts as passed, as signoff's own exit code has it.
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+SIGNOFF_LOGS := build/own_checks/signoff
+SIGNOFF_NETLIST ?= $(BUILD_DIR)/6_final.v
+SIGNOFF_DB ?= $(BUILD_DIR)/6_final.odb
+
+.PHONY: signoff
+
+# OWN CHECKS
+# The make command of each check, and the command that picks its figure from the log.
+OWN_CHECKS := four_state scan_shift slvt_share check_floorplan port_skew
+OWN_TARGETS := $(addprefix own-check-,$(OWN_CHECKS))
+.PHONY: $(OWN_TARGETS)
+
+OWN_four_state = four-state
+FIGURE_four_state = grep -oE '[0-9]+ (of [0-9]+ )?control outputs (un)?known[a-z0-9 ]*'
+
+OWN_scan_shift = scan-shift SCAN_NETLIST=$(wildcard $(SIGNOFF_NETLIST))
+FIGURE_scan_shift = grep -oE 'netlist [^ ,]+|[0-9]+ scan flops in the netlist, [0-9]+ on chains|[0-9]+ (of [0-9]+ )?chains$$'
+
+OWN_slvt_share = slvt-final FINAL_NETLIST=$(SIGNOFF_NETLIST)
+FIGURE_slvt_share = grep -oE 'SLVT is [0-9.]+% of cells, (above|within) [0-9.]+%'
+
+OWN_check_floorplan = floorplan-check PLACED_DB=$(SIGNOFF_DB)
+FIGURE_check_floorplan = grep -oE 'utilization at the floorplan [0-9.]+%|[0-9]+ misses'
+
+# The ninth column of the port_skew table is the worst port register offset of a clock and corner.
+OWN_port_skew = port_skew
+FIGURE_port_skew = awk '$$9 ~ /^[-+][0-9.]+$$/ { offset = $$9 < 0 ? -$$9 : $$9; \
+  if (offset >= worst) { worst = offset; where = $$1 " " $$2 } } \
+  END { if (where != "") printf "worst port register %.1f ps from the mean arrival (%s)\n", worst, where }'
+
+$(OWN_TARGETS): own-check-%:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "$*: make $(OWN_$*)"
+	@log=$(SIGNOFF_LOGS)/$*.log; \
+	if $(MAKE) --no-print-directory $(OWN_$*) > $$log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	figure=$$($(FIGURE_$*) $$log | paste -sd ';' | sed 's/;/; /g'); \
+	test -n "$$figure" || figure=$$(grep -oE '(FAIL, |Error: |cannot ).*' $$log | tail -1 | sed 's/^FAIL, //'); \
+	pending=$$(grep -q '^$*[[:space:]]' signoff/pending 2> /dev/null && echo ", listed in signoff/pending"); \
+	printf '%-16s %s, %s%s, log %s\n' $* $$verdict "$${figure:-no figure}" "$$pending" $$log > $(SIGNOFF_LOGS)/$*.result; \
+	test $$verdict = PASS
+
+# RUN
+signoff: $(BUILD_DIR)/6_final.gds
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_LOGS)/*.result
+	@set -o pipefail; \
+	if $(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_LOGS)/signoff.log; \
+	then verdict=$$(grep -oE '^SIGNOFF (PASS|OPEN)' $(SIGNOFF_LOGS)/signoff.log | tail -1 | cut -d' ' -f2); \
+	fi; \
+	line=$$(grep '^SIGNOFF ' $(SIGNOFF_LOGS)/signoff.log | tail -1); \
+	printf '%-16s %s, %s, log %s\n' signoff $${verdict:-FAIL} "$${line:-no verdict}" $(SIGNOFF_LOGS)/signoff.log > $(SIGNOFF_LOGS)/signoff.result
+	@$(MAKE) --no-print-directory -k $(OWN_TARGETS) || true
+	@echo
+	@failed=0; \
+	for check in signoff $(OWN_CHECKS); do \
+	    result=$(SIGNOFF_LOGS)/$$check.result; \
+	    test -s $$result || printf '%-16s FAIL, no result\n' $$check > $$result; \
+	    cat $$result; \
+	    grep -q '^[a-z_]* *FAIL' $$result && failed=$$((failed + 1)); \
+	done; \
+	echo "signoff: $$failed of $(words signoff $(OWN_CHECKS)) failed"; \
+	test $$failed -eq 0
