@@ -10,7 +10,10 @@ Area is standard cells and macros over the core.
 Run  Commit   Stage        WNS (ps)   TNS (ns)  Hold (ps) Overflow DRC   Area (um2)  Record
 ==== ======== ============ ========== ========= ========= ======== ===== =========== ===================
 1    8668d67  place        -240.6     -109.5    -12.8     n/r      n/r   19,536      `r01_first_place`
-2    b7fb160    place        +1.1       0         -13.2     n/r      n/r   19,652      `r02_admission_and_repair`
+2    b7fb160  place        +1.1       0         -13.2     n/r      n/r   19,652      `r02_admission_and_repair`
+3    cd8bd13  place        +0.6       0         -14.2     n/r      n/r   19,862      `r03_clock_gate_split`
+3    bf3ca73  cts          -0.25      -0.0003   +2.7      n/r      n/r   22,835      `r03_clock_gate_split`
+3    bf3ca73  grt          +0.2       0         +4.1      0        n/r   22,912      `r03_clock_gate_split`
 ==== ======== ============ ========== ========= ========= ======== ===== =========== ===================
 
 n/r: not reached or not read in that run.
