@@ -10,44 +10,55 @@ a reorder buffer. A 288-bit bus of the neighbouring block crosses the block
 through two flop stages. The block is closed flat on ASAP7 at 820 MHz and is
 then taken to 850 MHz by a timing ECO on the routed database.
 
-![Placed layout of run 2: macros in orange, cell density in blue](runs/place.png)
+![Routed layout of run 3: macros in orange, cell density in blue](runs/layout.png)
 
-The picture is made by `make picture` (`scripts/layout_picture.py`) from the placed database.
+The picture is made by `make picture` (`scripts/layout_picture.py`) from the
+routed database.
 
 The design is **not signed off**. The figures below come from the runs named
-in the table and are listed in `runs/runs.rst`.
+in the table and are listed in `runs/runs.rst`. Every check that does not
+pass stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup WNS / TNS at 820 MHz, SS | 0 / 0 | +1.1 ps / 0 after placement (ideal clocks, placement parasitics); not yet routed | run 2 (b7fb160) |
+| Setup WNS / TNS at 820 MHz, SS | 0 / 0 | +0.2 ps / 0 at global route (estimated parasitics, built tree); sign-off timing not yet run | run 3 (bf3ca73) |
 | Setup WNS / TNS at 850 MHz (ECO), SS | 0 / 0 | not run | |
-| Hold at SS and FF | clean | -13.2 ps at FF before the clock tree; hold repair not run | run 2 |
-| SLVT share of cells | at most 25% (20% held in the base) | 0% (RVT and LVT only) | run 2 |
-| Header latency, input pin to output pin | at most 8 cycles | 6 | bench `test=latency` (b7fb160) |
-| Output flits per cycle | 1.0 | not measured: `test=permutation` stops on its own stall check (`tb/pending`) | |
-| CPU port read interval (64-byte reads) | at most 4 cycles | 4.000 | bench `test=workload` (b7fb160) |
+| Hold at SS and FF | clean | +4.1 ps at FF at global route (estimate) | run 3 |
+| SLVT share of cells | at most 25% (20% held in the base) | 627 SLVT cells after the tree stage, about 0.6% | run 3 |
+| Header latency, input pin to output pin | at most 8 cycles | 6 | bench `test=latency` (cd8bd13) |
+| Output flits per cycle | 1.0 | 1.000 | bench `test=permutation` (cd8bd13) |
+| CPU port read interval (64-byte reads) | at most 4 cycles | 4.000 | bench `test=workload` (cd8bd13) |
 | Switch allocation | one cycle | one cycle by construction (allocator and grant loop registered once) | RTL |
-| Pass-through latency | exactly 2 cycles | 2, checked on every cycle of the passing runs | bench (b7fb160) |
-| Static IR drop per rail | at most 3% (2.8% planned) | estimate only, see `runs/runs.rst` | |
-| Placed cells | about 50,000 (an estimate) | 81,768 standard cells, 88,248 instances | run 2 |
-| Utilization at the floorplan | 46% | 45.9% (47.4% after placement) | run 2 |
+| Pass-through latency | exactly 2 cycles | 2, checked on every cycle of every run | bench (cd8bd13) |
+| Port registers from the mean clock arrival | within 58 ps | +52.1 ps (SS), +55.2 ps (FF), placement parasitics | run 3, tree stage |
+| Static IR drop per rail | at most 3% (2.8% planned) | not yet measured by sign-off | |
+| Line and branch coverage | 90% | 99.7% and 99.7% | CI (bf3ca73) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | CI (bf3ca73) |
+| Placed cells | about 50,000 (an estimate) | 83,059 standard cells placed, 109,121 instances after the tree | run 3 |
+| Utilization at the floorplan | 46% | 46.3% | CI floorplan check (bf3ca73) |
+
+## RTL freeze
+
+The RTL is frozen at commit cd8bd13. After freeze an RTL change needs a
+reason from a report, a review finding or a failing test, named in its commit
+message.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, package `umb_pkg` |
-| `tb/` | top-level testbench, reference model, macro and ICG models, `tb/pending` |
+| `tb/` | top-level testbench, reference model, macro and ICG models |
 | `doc/` | specification (`plan.rst`), interface (`interface.rst`), design review, protocol models |
 | `model/` | Murphi models of the read protocol and the STT/reorder pipeline |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Tcl flow library (`flow/lib`) and block files (`flow/umbrail_xbar`) |
 | `mk/` | make fragments for each part of the flow and the checks |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks and the picture generator |
 | `signoff/` | sign-off configuration, the specification's limits, `signoff/pending` |
-| `runs/` | run table, run records and the layout picture |
+| `runs/` | run table, run records, sign-off record and the layout picture |
 | `tests/cases/` | drivers of the project's own checks |
 
 ## Tools
@@ -61,33 +72,49 @@ project's sign-off; only its `SIGNOFF PASS` verdict signs the design off.
 
 | Command | What it does |
 |---|---|
-| `make test` | CI: `signoff --only lock,design,bench`, the flow through global placement, `signoff --early` on that database and the floorplan check |
-| `make model` | both Murphi models (outside CI, about 4 minutes) |
+| `make test` | CI: `signoff --only lock,design,bench,coverage,mutants`, beside it the flow through global placement, then `signoff --early` on that database and the floorplan check |
+| `make signoff` | every stage to GDS, the whole `signoff` run, then the own checks, one result line each |
 | `make synth`, `floorplan`, `gplace`, `place`, `cts`, `route`, `finish` | one flow stage each, into `build/umbrail_xbar/` |
-| `make four-state`, `make scan-shift`, `make slvt-share` | the project's own checks |
+| `make four-state`, `scan-shift`, `slvt-share`, `slvt-final`, `floorplan-check`, `port_skew` | the project's own checks |
+| `make model` | both Murphi models (outside CI, about 4 minutes) |
+| `make picture` | the layout picture in `runs/` |
 
 The test command is `make test` (`.ci/run` calls it). Each stage of the flow is
 redone when the content of its inputs changes. `THREADS` sets the thread count
-(4 by default).
+(4 by default); detailed routing always runs on 8 threads, so that its result
+repeats. CI took 22 minutes on a clean clone (commit bf3ca73, with a routing
+run beside it).
 
 ## Open items
 
-Everything not met yet is listed in `tb/pending` and `signoff/pending` with
-its reason. The main ones are these.
+Every item not met yet is listed in `signoff/pending` with its figure and
+cause. The main ones are these.
 
-* The clock tree, routing, GDS and a whole `signoff` run have not been done on
-  the current RTL, so no timing above includes clock skew or extracted
-  parasitics, and the 850 MHz ECO revision does not exist yet.
-* Five bench runs fail (`tb/pending`): `permutation` (its stall pattern does
-  not back up every VC), `core_reset`, `reg_reset` and `reg_traffic` (the
-  reference model counts line slots more strictly than the interface), and
-  `credits` (not yet diagnosed). Mutants and coverage are not in CI yet,
-  because the bench does not pass as a whole.
-* The design is 1.6 times the planned 50,000 cells. The flops of the head
-  queues, window registers and egress queues set the size. `STT_ENTRIES` stays
-  at 16, since 8 entries would remove about 3,000 cells but limit a port to one
-  read every 4 cycles only for round trips up to 32 cycles.
-* The IR drop figure is an estimate from the flow at default activity, not the
-  sign-off workload.
-* CI took 29 minutes on a clean clone (global placement of 84,000 cells takes
-  about 15 of them), above the 20 that it aims at.
+* Routing, GDS and the whole `signoff` run are not finished. Run 3 reached
+  global route with no overflow and was in detailed routing when these figures
+  were taken, so no timing above comes from extracted parasitics and the
+  850 MHz ECO revision does not exist yet.
+* The `rtl` check fails on the synthesized netlist (`signoff/pending`): 378
+  registers of the RTL and 326 of the netlist are left unpaired, most of them
+  under the same name on both sides. The cause is not yet found. `equiv`
+  (placed against synthesized netlist), `size`, `structure` and `crossings`
+  pass on the tree-stage database of run 3.
+* Four mutants survive the bench, inside the 26-of-30 bar. Each changes only
+  what the interface leaves open: the core-side handshake reset held off
+  (the register-side reset still clears the request within two `reg_clk`
+  edges), the reset value of one `reg_rdata` bit (every rise of `reg_ack`
+  reloads it), the order of two flits that reach CPU port 0 together, and a
+  read hand-over in the uplink buffer that only costs throughput while a link
+  mixes VCs.
+* Two kinds of RTL assertion fire before reset when a simulator starts from
+  random register values (the region checks of `umb_input_buffer.sv` and the
+  read-grant check of `umb_cpu_port.sv`), because their guard reads the
+  synchronised reset, which is itself random until the first edges. Sign-off
+  starts its RTL runs from zeros and netlists carry no assertions, so no check
+  sees it.
+* The design is 1.7 times the planned 50,000 cells (83,059 placed standard
+  cells). The flops of the head queues, window registers and egress queues
+  set the size. `STT_ENTRIES` stays at 16, since 8 entries would remove about
+  3,000 cells but limit a port to one read every 4 cycles only for round trips
+  up to 32 cycles.
+* The static IR drop has not yet been measured on the sign-off workload.
