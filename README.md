@@ -85,6 +85,18 @@ redone when the content of its inputs changes. `THREADS` sets the thread count
 repeats. CI took 22 minutes on a clean clone (commit bf3ca73, with a routing
 run beside it).
 
+## Own checks
+
+Each script was seen to fail once on a bad input.
+
+| Script | Checks | Bad input that failed it |
+|---|---|---|
+| `scripts/four_state.sh` | no control output unknown after reset (Icarus, 300 cycles) | RTL copy without the `reg_ack` reset: 1 of 33 outputs unknown |
+| `scripts/scan_shift.sh` | a pattern shifted through all 8 chains | one scan input tied to 0 in chain 0 |
+| `scripts/slvt_share.py` | SLVT share of cells | LVT cells renamed to SLVT: 36.9% |
+| `scripts/check_floorplan.tcl` | utilization, keep-outs, pin sides, macro orientation, chains, routing layers | the floorplan database taken as placed (9 misses), one macro flipped and unfixed (5 misses) |
+| `scripts/port_skew.tcl` | port registers within 58 ps of the mean clock arrival | `tests/cases/port_skew_late_register.tcl` (one port register 228 ps late) |
+
 ## Open items
 
 Every item not met yet is listed in `signoff/pending` with its figure and
