@@ -23,13 +23,36 @@ read_slang --top $design --ignore-assertions {*}$rtl_files
 hierarchy -check -top $design
 
 # REGISTER NAMES
-# Register wires are marked before optimisation, so that each flop is named after its RTL
-# register rather than after a port of the module that reads it.
+# read_slang makes an unpacked array a memory, and memory_share would later widen it to one word
+# named after element 0. Mapping it here gives every element its own flops and name.
 yosys proc
-setattr -set rtl_register 1 {t:$*dff*} {%co:+[Q]} {w:*} %i
+memory_map
 
 # GENERIC SYNTHESIS
-synth -top $design -flatten -noabc -run coarse:check
+# The synth script's steps with don't-care bits kept, because opt_dff would otherwise fold a flop
+# without reset that only ever loads a constant (a port number in a tag), and the RTL check finds no
+# partner for it.
+hierarchy -check -top $design
+flatten
+opt_expr -keepdc
+opt_clean
+opt -keepdc -nodffe -nosdff
+fsm
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap
+opt_clean
+opt -keepdc -fast -full
+memory_map
+opt -keepdc -full
+techmap
+opt -keepdc -fast
+check
 chformal -remove
 opt_clean -purge
 splitnets

@@ -79,3 +79,38 @@ SLVT repair met the loop without it.
 
 Not checked in this run: the macro clock pins' arrival at FF, and clock slew
 at the typical corner (both are read at sign-off).
+
+Global and detailed routing
+---------------------------
+
+Global route on M2 to M7 with a 0.25 adjustment on every layer ended with no
+overflow. Repair at global route then met setup (+0.2 ps) and hold (+4.1 ps
+at FF), with 90 Vt swaps and 286 hold buffers; 113 slew violations remained
+after the incremental global route and were not yet diagnosed.
+
+::
+
+    Layer   Resource   Demand    Usage
+    M2      902390     388758    43.08%
+    M3     1281460     515020    40.19%
+    M4      991542     344656    34.76%
+    M5     1004924     136277    13.56%
+    M6      704084     220839    31.37%
+    M7      742813       9386     1.26%
+
+Detailed routing on 8 threads was far slower than planned. Its first pass
+took 4 to 5 minutes for each tenth of the die at the north and south edges
+and 22 to 24 minutes for each tenth across the middle rows, where the
+crossbar and the pass-through bus meet, and held 33 to 37 GB:
+
+::
+
+    Completing 20% with 0 violations.      elapsed time = 00:09:23, memory = 25336.90 (MB)
+    Completing 50% with 9635 violations.   elapsed time = 00:40:34, memory = 31479.11 (MB)
+    Completing 80% with 25512 violations.  elapsed time = 01:50:08, memory = 37301.29 (MB)
+
+The run had not finished its first pass when these figures were taken, so
+the GDS, the extracted timing and the whole sign-off run are not part of
+this record. Global route leaves M5 and M7 almost unused while M2 to M4 carry
+most of the demand, so the next routing run should raise the adjustment on
+M2 and M3 and lower it above, and be judged at global route first.

@@ -3,7 +3,12 @@ file mkdir $reports
 
 # LAYERS
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+# Run 3 left M5 and M7 almost unused while M2 to M4 carried most of the demand, and detailed
+# routing then spent most of its time in the middle rows. M2 and M3 get less room, so that
+# global route lifts long nets to the upper layers.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-M7 0.2
 
 # GLOBAL ROUTE
 global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_congestion.rpt -verbose
