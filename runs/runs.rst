@@ -14,6 +14,8 @@ Run  Commit   Stage        WNS (ps)   TNS (ns)  Hold (ps) Overflow DRC   Area (u
 3    cd8bd13  place        +0.6       0         -14.2     n/r      n/r   19,862      `r03_clock_gate_split`
 3    bf3ca73  cts          -0.25      -0.0003   +2.7      n/r      n/r   22,835      `r03_clock_gate_split`
 3    bf3ca73  grt          +0.2       0         +4.1      0        n/r   22,912      `r03_clock_gate_split`
+3    bf3ca73  route        n/r        n/r       n/r       n/r      n/r   n/r         `r03_clock_gate_split` (stopped in the first pass)
+4    6d07140  place        +0.1       0         -11.9     n/r      n/r   19,981      `r04_register_names`
 ==== ======== ============ ========== ========= ========= ======== ===== =========== ===================
 
 n/r: not reached or not read in that run.

@@ -46,8 +46,8 @@ reason = "four-phase register handshake, the request level enters core_clk throu
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_port.write_held_reg", "u_reg_port.address_held[*]_reg", "u_reg_port.wdata_held[*]_reg"]
-reason = "access fields are loaded when the request is raised and held until the acknowledge has returned, and the core side uses them only while the synchronised request is high"
+from = ["reg_access_write_reg", "reg_access_address[*]_reg", "reg_access_wdata[*]_reg"]
+reason = "u_reg_port.write_held, address_held and wdata_held (named in the netlist after the top-level wires reg_access_write, reg_access_address and reg_access_wdata that they drive) are loaded when the request is raised and held until the acknowledge has returned, and the core side uses them only while the synchronised request is high"
 
 [[crossing]]
 scheme = "qualified"

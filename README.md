@@ -10,10 +10,11 @@ a reorder buffer. A 288-bit bus of the neighbouring block crosses the block
 through two flop stages. The block is closed flat on ASAP7 at 820 MHz and is
 then taken to 850 MHz by a timing ECO on the routed database.
 
-![Routed layout of run 3: macros in orange, cell density in blue](runs/layout.png)
+![Placed layout of run 4: macros in orange, cell density in blue](runs/place.png)
 
-The picture is made by `make picture` (`scripts/layout_picture.py`) from the
-routed database.
+The picture is made by `make picture-placed` (`scripts/layout_picture.py`)
+from the placed database. `make picture` renders the routed GDS instead
+(`scripts/routed_picture.py`), once a run has reached it.
 
 The design is **not signed off**. The figures below come from the runs named
 in the table and are listed in `runs/runs.rst`. Every check that does not
@@ -103,14 +104,18 @@ Every item not met yet is listed in `signoff/pending` with its figure and
 cause. The main ones are these.
 
 * Routing, GDS and the whole `signoff` run are not finished. Run 3 reached
-  global route with no overflow and was in detailed routing when these figures
-  were taken, so no timing above comes from extracted parasitics and the
-  850 MHz ECO revision does not exist yet.
-* The `rtl` check fails on the synthesized netlist (`signoff/pending`): 378
-  registers of the RTL and 326 of the netlist are left unpaired, most of them
-  under the same name on both sides. The cause is not yet found. `equiv`
-  (placed against synthesized netlist), `size`, `structure` and `crossings`
-  pass on the tree-stage database of run 3.
+  global route with no overflow, but its detailed routing was still in its
+  first pass after two hours (`runs/r03_clock_gate_split.rst`) and was
+  stopped once the synthesis fix below made its netlist stale. Run 4 starts
+  again from synthesis with global route adjusted to lift nets off M2 and
+  M3. No timing above comes from extracted parasitics, and the 850 MHz ECO
+  revision does not exist yet.
+* The `rtl` check failed on run 3's netlist, because synthesis widened each
+  unpacked array into one word named after element 0 and folded flops that
+  only load a constant. `flow/synth.tcl` now maps the arrays to flops first
+  and keeps don't-care bits; on a netlist from it, `rtl` proves every
+  register and `equiv` passes. `equiv`, `size`, `structure` and `crossings`
+  also passed on run 3's tree-stage database.
 * Four mutants survive the bench, inside the 26-of-30 bar. Each changes only
   what the interface leaves open: the core-side handshake reset held off
   (the register-side reset still clears the request within two `reg_clk`
