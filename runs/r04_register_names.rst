@@ -51,4 +51,16 @@ Run 4 also lowers the global-route capacity of M2 and M3 (adjustments 0.5 and
 0.4, 0.2 above), because run 3's global route left M5 and M7 almost unused
 and its detailed routing spent most of its time in the middle rows.
 
-RUN4_RESULTS
+Tree stage
+----------
+
+The tree stage of run 4 split the same 584 gates into 1,164 copies and
+inserted 114 delay buffers. Setup started at -294.8 ps on 1,064 endpoints
+(run 3: -238.0 ps on 1,132), the worst again at an input buffer's gate
+enable. The first repair pass ended at -93.0 ps on 408 endpoints (run 3:
+-40.6 ps on 96) after 628 resizes, 616 of them Vt swaps; the second pass
+ended at +0.1 ps with no failing endpoint after 251 more (222 Vt swaps).
+Hold repair then started on 10,595 endpoints.
+
+Not run in this record: hold repair's result, global and detailed routing,
+the GDS and the whole sign-off run on run 4.

@@ -17,14 +17,15 @@ from the placed database. `make picture` renders the routed GDS instead
 (`scripts/routed_picture.py`), once a run has reached it.
 
 The design is **not signed off**. The figures below come from the runs named
-in the table and are listed in `runs/runs.rst`. Every check that does not
-pass stands in `signoff/pending` with its figure and cause.
+in the table and are listed in `runs/runs.rst`. No whole `signoff` run has
+been made yet, so `signoff/pending` does not exist; the checks run so far on
+parts of the flow and what remains open are listed below.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup WNS / TNS at 820 MHz, SS | 0 / 0 | +0.2 ps / 0 at global route (estimated parasitics, built tree); sign-off timing not yet run | run 3 (bf3ca73) |
+| Setup WNS / TNS at 820 MHz, SS | 0 / 0 | +0.2 ps / 0 at global route (estimated parasitics, built tree); +0.1 ps / 0 after the tree stage of run 4; sign-off timing not yet run | runs 3 (bf3ca73) and 4 (6d07140) |
 | Setup WNS / TNS at 850 MHz (ECO), SS | 0 / 0 | not run | |
 | Hold at SS and FF | clean | +4.1 ps at FF at global route (estimate) | run 3 |
 | SLVT share of cells | at most 25% (20% held in the base) | 627 SLVT cells after the tree stage, about 0.6% | run 3 |
@@ -37,7 +38,7 @@ pass stands in `signoff/pending` with its figure and cause.
 | Static IR drop per rail | at most 3% (2.8% planned) | not yet measured by sign-off | |
 | Line and branch coverage | 90% | 99.7% and 99.7% | CI (bf3ca73) |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | CI (bf3ca73) |
-| Placed cells | about 50,000 (an estimate) | 83,059 standard cells placed, 109,121 instances after the tree | run 3 |
+| Placed cells | about 50,000 (an estimate) | 83,719 standard cells placed (run 4), 109,121 instances after the tree (run 3) | runs 3 and 4 |
 | Utilization at the floorplan | 46% | 46.3% | CI floorplan check (bf3ca73) |
 
 ## RTL freeze
@@ -58,7 +59,7 @@ message.
 | `flow/` | Tcl flow library (`flow/lib`) and block files (`flow/umbrail_xbar`) |
 | `mk/` | make fragments for each part of the flow and the checks |
 | `scripts/` | the project's own checks and the picture generator |
-| `signoff/` | sign-off configuration, the specification's limits, `signoff/pending` |
+| `signoff/` | sign-off configuration and the specification's limits |
 | `runs/` | run table, run records, sign-off record and the layout picture |
 | `tests/cases/` | drivers of the project's own checks |
 
@@ -100,8 +101,7 @@ Each script was seen to fail once on a bad input.
 
 ## Open items
 
-Every item not met yet is listed in `signoff/pending` with its figure and
-cause. The main ones are these.
+These are the items not met or not yet measured.
 
 * Routing, GDS and the whole `signoff` run are not finished. Run 3 reached
   global route with no overflow, but its detailed routing was still in its
@@ -112,10 +112,10 @@ cause. The main ones are these.
   revision does not exist yet.
 * The `rtl` check failed on run 3's netlist, because synthesis widened each
   unpacked array into one word named after element 0 and folded flops that
-  only load a constant. `flow/synth.tcl` now maps the arrays to flops first
-  and keeps don't-care bits; on a netlist from it, `rtl` proves every
-  register and `equiv` passes. `equiv`, `size`, `structure` and `crossings`
-  also passed on run 3's tree-stage database.
+  only load a constant (`runs/r04_register_names.rst`). With the fixed
+  `flow/synth.tcl`, `rtl`, `equiv`, `size`, `structure` and `crossings`
+  pass on run 4's placed database. The timing, layout and deck checks need
+  the routed database and have not run.
 * Four mutants survive the bench, inside the 26-of-30 bar. Each changes only
   what the interface leaves open: the core-side handshake reset held off
   (the register-side reset still clears the request within two `reg_clk`
@@ -129,8 +129,8 @@ cause. The main ones are these.
   synchronised reset, which is itself random until the first edges. Sign-off
   starts its RTL runs from zeros and netlists carry no assertions, so no check
   sees it.
-* The design is 1.7 times the planned 50,000 cells (83,059 placed standard
-  cells). The flops of the head queues, window registers and egress queues
+* The design is 1.7 times the planned 50,000 cells (83,719 placed standard
+  cells in run 4). The flops of the head queues, window registers and egress queues
   set the size. `STT_ENTRIES` stays at 16, since 8 entries would remove about
   3,000 cells but limit a port to one read every 4 cycles only for round trips
   up to 32 cycles.
