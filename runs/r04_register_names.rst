@@ -60,7 +60,22 @@ inserted 114 delay buffers. Setup started at -294.8 ps on 1,064 endpoints
 enable. The first repair pass ended at -93.0 ps on 408 endpoints (run 3:
 -40.6 ps on 96) after 628 resizes, 616 of them Vt swaps; the second pass
 ended at +0.1 ps with no failing endpoint after 251 more (222 Vt swaps).
-Hold repair then started on 10,595 endpoints.
+Hold repair found 10,595 endpoints and inserted 9,996 buffers (+4.7% area),
+but ended at -6.9 ps on a scan input (``u_io.in_flit[3]_reg/SI``, TNS
+-21.9 ps), where run 3 ended at +2.6 ps. After legalisation the stage
+reports:
 
-Not run in this record: hold repair's result, global and detailed routing,
-the GDS and the whole sign-off run on run 4.
+::
+
+    instances 109717
+    design area 22946.8 um2
+    worst slack max -0.85
+    worst slack min -6.83
+    tns max -1.27
+    max slew violations 30
+
+The 30 slew violations were already there after placement (run 3 had none)
+and were not yet diagnosed. Global route repairs setup and hold again.
+
+Not run in this record: global and detailed routing, the GDS and the whole
+sign-off run on run 4.

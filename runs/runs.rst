@@ -16,6 +16,7 @@ Run  Commit   Stage        WNS (ps)   TNS (ns)  Hold (ps) Overflow DRC   Area (u
 3    bf3ca73  grt          +0.2       0         +4.1      0        n/r   22,912      `r03_clock_gate_split`
 3    bf3ca73  route        n/r        n/r       n/r       n/r      n/r   n/r         `r03_clock_gate_split` (stopped in the first pass)
 4    6d07140  place        +0.1       0         -11.9     n/r      n/r   19,981      `r04_register_names`
+4    6d07140  cts          -0.85      -0.0013   -6.8      n/r      n/r   22,947      `r04_register_names`
 ==== ======== ============ ========== ========= ========= ======== ===== =========== ===================
 
 n/r: not reached or not read in that run.

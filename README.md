@@ -25,9 +25,9 @@ parts of the flow and what remains open are listed below.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup WNS / TNS at 820 MHz, SS | 0 / 0 | +0.2 ps / 0 at global route (estimated parasitics, built tree); +0.1 ps / 0 after the tree stage of run 4; sign-off timing not yet run | runs 3 (bf3ca73) and 4 (6d07140) |
+| Setup WNS / TNS at 820 MHz, SS | 0 / 0 | +0.2 ps / 0 at global route (estimated parasitics, built tree); -0.85 ps / -1.3 ps after the tree stage of run 4 (setup repair reached +0.1 ps before the hold buffers); sign-off timing not yet run | runs 3 (bf3ca73) and 4 (6d07140) |
 | Setup WNS / TNS at 850 MHz (ECO), SS | 0 / 0 | not run | |
-| Hold at SS and FF | clean | +4.1 ps at FF at global route (estimate) | run 3 |
+| Hold at SS and FF | clean | +4.1 ps at FF at global route of run 3 (estimate); -6.8 ps at FF after the tree stage of run 4 | runs 3 and 4 |
 | SLVT share of cells | at most 25% (20% held in the base) | 627 SLVT cells after the tree stage, about 0.6% | run 3 |
 | Header latency, input pin to output pin | at most 8 cycles | 6 | bench `test=latency` (cd8bd13) |
 | Output flits per cycle | 1.0 | 1.000 | bench `test=permutation` (cd8bd13) |
@@ -84,8 +84,8 @@ project's sign-off; only its `SIGNOFF PASS` verdict signs the design off.
 The test command is `make test` (`.ci/run` calls it). Each stage of the flow is
 redone when the content of its inputs changes. `THREADS` sets the thread count
 (4 by default); detailed routing always runs on 8 threads, so that its result
-repeats. CI took 22 minutes on a clean clone (commit bf3ca73, with a routing
-run beside it).
+repeats. CI took 24 minutes on a clean clone (commit 6d07140, with a tree-stage run
+beside it).
 
 ## Own checks
 
