@@ -77,5 +77,10 @@ reports:
 The 30 slew violations were already there after placement (run 3 had none)
 and were not yet diagnosed. Global route repairs setup and hold again.
 
-Not run in this record: global and detailed routing, the GDS and the whole
-sign-off run on run 4.
+A global route alone with the new adjustments, on this database in a scratch
+session, finished in about 2 minutes, but the slack read after it (+981 ps)
+is not plausible and was not diagnosed, so the adjustments are not judged
+yet.
+
+Not run in this record: the route stage, the GDS and the whole sign-off run
+on run 4.
