@@ -1,4 +1,4 @@
-.PHONY: cts route finish gds port_skew
+.PHONY: cts route eco finish gds port_skew
 
 # This file is read before flow.mk, and the targets below name its build folder.
 BUILD_DIR ?= build/$(DESIGN)
@@ -9,6 +9,7 @@ ROUTE_THREADS := 8
 
 cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_route.odb
+eco: $(BUILD_DIR)/5_2_eco.odb
 finish: $(BUILD_DIR)/6_final.gds
 gds: $(BUILD_DIR)/6_final.gds
 
@@ -18,32 +19,41 @@ SIGNATURE_4_cts = $(BUILD_DIR)/3_place.odb $(FLOW_SCRIPTS) flow/lib/repair_vt.tc
 SETTINGS_4_cts = $(OPENROAD) -version
 SIGNATURE_5_route = $(BUILD_DIR)/4_cts.odb $(FLOW_SCRIPTS) flow/lib/repair_vt.tcl flow/lib/route.tcl
 SETTINGS_5_route = $(OPENROAD) -version && echo "threads $(ROUTE_THREADS)"
-SIGNATURE_6_final = $(BUILD_DIR)/5_route.odb $(FLOW_SCRIPTS) flow/lib/repair_vt.tcl flow/lib/finish.tcl \
+SIGNATURE_5_2_eco = $(BUILD_DIR)/5_route.odb $(FLOW_SCRIPTS) flow/lib/repair_vt.tcl flow/lib/eco.tcl
+SETTINGS_5_2_eco = $(SETTINGS_5_route)
+SIGNATURE_6_final = $(BUILD_DIR)/5_2_eco.odb $(FLOW_SCRIPTS) flow/lib/repair_vt.tcl flow/lib/finish.tcl \
   $(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 SETTINGS_6_final = $(OPENROAD) -version && klayout -v
 
 $(BUILD_DIR)/4_cts.sig: $(BUILD_DIR)/3_place.odb
 $(BUILD_DIR)/5_route.sig: $(BUILD_DIR)/4_cts.odb
-$(BUILD_DIR)/6_final.sig: $(BUILD_DIR)/5_route.odb
+$(BUILD_DIR)/5_2_eco.sig: $(BUILD_DIR)/5_route.odb
+$(BUILD_DIR)/6_final.sig: $(BUILD_DIR)/5_2_eco.odb
 
 # STAGES
 # Stages after the tree read the SDC with the tree built, so that clocks are propagated
 # and the port budgets count from the mean arrival.
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.sig
-	$(call openroad_stage,4_cts,'load_stage 3_place' 'source flow/lib/repair_vt.tcl' 'source flow/lib/cts.tcl')
+	$(call openroad_stage,4_cts,'source flow/lib/repair_vt.tcl' 'load_stage 3_place' 'source flow/lib/cts.tcl')
 
 $(BUILD_DIR)/5_route.odb: THREADS = $(ROUTE_THREADS)
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.sig
-	$(call openroad_stage,5_route,'set ::clock_tree_built 1' 'load_stage 4_cts' 'source flow/lib/repair_vt.tcl' 'source flow/lib/route.tcl')
+	$(call openroad_stage,5_route,'set ::clock_tree_built 1' 'source flow/lib/repair_vt.tcl' 'load_stage 4_cts' 'source flow/lib/route.tcl')
+
+# The ECO stage repairs on the extracted wires of the routed database and routes again only
+# the nets that it touched.
+$(BUILD_DIR)/5_2_eco.odb: THREADS = $(ROUTE_THREADS)
+$(BUILD_DIR)/5_2_eco.odb: $(BUILD_DIR)/5_2_eco.sig
+	$(call openroad_stage,5_2_eco,'set ::clock_tree_built 1' 'source flow/lib/repair_vt.tcl' 'load_stage 5_route' 'source flow/lib/eco.tcl')
 
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.sig
-	$(call openroad_stage,6_final,'set ::clock_tree_built 1' 'load_stage 5_route' 'source flow/lib/repair_vt.tcl' 'source flow/lib/finish.tcl')
+	$(call openroad_stage,6_final,'set ::clock_tree_built 1' 'source flow/lib/repair_vt.tcl' 'load_stage 5_2_eco' 'source flow/lib/finish.tcl')
 
 # PORT REGISTER SKEW
 # Timed on the extracted parasitics that the finish stage wrote, read once for each corner.
 port_skew: $(BUILD_DIR)/6_final.gds
 	@mkdir -p $(BUILD_DIR)/logs
 	@printf '%s\n' 'source $(SETUP)' 'source flow/lib/common.tcl' 'set ::clock_tree_built 1' \
-	  'load_stage 6_final' 'source flow/lib/repair_vt.tcl' 'foreach corner [dict keys $$corners] { read_spef -corner $$corner $$build_dir/6_final.spef }' \
+	  'source flow/lib/repair_vt.tcl' 'load_stage 6_final' 'foreach corner [dict keys $$corners] { read_spef -corner $$corner $$build_dir/6_final.spef }' \
 	  'source scripts/port_skew.tcl' > $(BUILD_DIR)/port_skew.tcl
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_DIR)/logs/port_skew.log $(BUILD_DIR)/port_skew.tcl

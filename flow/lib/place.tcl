@@ -104,6 +104,13 @@ if {$place_step in {global all}} {
 
 if {$place_step in {detail all}} {
 
+  # TIE CELLS
+  # Synthesis leaves one tie cell of each kind. The high one drove 1,292 pins (every macro's
+  # write mask among them) with a slew of 27 ns, so each load gets a tie cell of its own.
+  foreach {cell port} $tie_cells {
+    repair_tie_fanout -separation 0.5 $cell/$port
+  }
+
   # PORT BUFFERS AND REPAIR
   # The flow SDC holds scan_en at 0, and repair_design leaves a constant net alone. The case
   # is lifted while it runs, so that the 21,000 scan enable pins get a buffer tree.

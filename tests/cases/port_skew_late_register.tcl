@@ -2,8 +2,8 @@
 source flow/umbrail_xbar/setup.tcl
 source flow/lib/common.tcl
 set ::clock_tree_built 1
-load_stage 4_cts
 source flow/lib/repair_vt.tcl
+load_stage 4_cts
 
 set late_pin [get_pins {pt_out[141]_reg/CLK}]
 foreach step {1 2 3} {

@@ -1,0 +1,131 @@
+set reports $build_dir/reports
+file mkdir $reports
+set block [ord::get_db_block]
+
+# STARTING POINT
+# Masters, locations and pins of the routed design, to find the nets whose wires the repair
+# makes stale.
+proc placement_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+    lappend names {*}[lmap bterm [$net getBTerms] { $bterm getName }]
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+set routed_state [placement_state]
+set routed_pins [net_pins]
+
+# TIE CELLS
+# The routed database may still hold one tie cell for many loads. Each load gets a tie cell
+# of its own ahead of extraction, because the parasitics estimator refuses a netlist that
+# changed after it ran (EST-0104).
+foreach {cell port} $tie_cells {
+  repair_tie_fanout -separation 0.5 $cell/$port
+}
+
+# EXTRACTED PARASITICS
+# Repair works on the routed wires, extracted once and read by each corner, so that the fast
+# corner keeps its own delays.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_2_eco.before.spef
+dict for {corner tag} $corners {
+  read_spef -corner $corner $build_dir/5_2_eco.before.spef
+}
+report_stage 5_2_eco_before
+
+# REPAIR
+global_route -start_incremental
+repair_design
+
+allow_repair_vt
+repair_timing -setup -repair_tns 0 -max_iterations 200 -verbose
+repair_timing -setup -repair_tns 100 -max_iterations 300 -verbose
+bar_repair_vt
+
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 5
+set_dont_use $dont_use_cells
+
+# LEGALISATION
+# Only new and resized cells may move. Every other cell is locked while the placer runs,
+# so that the routed wires around them stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $routed_state $name]
+      && [lindex [dict get $routed_state $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# STALE WIRES
+# A net loses its wires when a pin was added or removed, or when a cell on it was resized
+# or moved. The router then routes it again from the incremental global route.
+set repaired_state [placement_state]
+set changed_cells {}
+dict for {name state} $repaired_state {
+  if {![dict exists $routed_state $name] || [dict get $routed_state $name] ne $state} {
+    dict set changed_cells $name 1
+  }
+}
+set stale 0
+foreach {name pins} [net_pins] {
+  set net [$block findNet $name]
+  if {[$net getWire] eq "NULL"} {
+    continue
+  }
+  set touched [expr {![dict exists $routed_pins $name] || [dict get $routed_pins $name] ne $pins}]
+  if {!$touched} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+        set touched 1
+        break
+      }
+    }
+  }
+  if {$touched} {
+    odb::dbWire_destroy [$net getWire]
+    incr stale
+  }
+}
+puts "eco: [dict size $changed_cells] cells new, resized or moved, $stale nets to route again"
+
+global_route -end_incremental -congestion_report_file $reports/5_2_eco_congestion.rpt
+global_connect
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/5_2_eco.drc.rpt -verbose 1
+set handle [open $reports/5_2_eco.drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
+puts "eco: $violations DRC violations after detailed route"
+
+save_stage 5_2_eco
+
+# TIMING AFTER THE ECO
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_2_eco.spef
+dict for {corner tag} $corners {
+  read_spef -corner $corner $build_dir/5_2_eco.spef
+}
