@@ -1,4 +1,4 @@
-.PHONY: cts route eco finish gds port_skew
+.PHONY: cts grt route eco finish gds port_skew
 
 # This file is read before flow.mk, and the targets below name its build folder.
 BUILD_DIR ?= build/$(DESIGN)
@@ -8,17 +8,20 @@ BUILD_DIR ?= build/$(DESIGN)
 ROUTE_THREADS := 8
 
 cts: $(BUILD_DIR)/4_cts.odb
+grt: $(BUILD_DIR)/5_1_grt.odb
 route: $(BUILD_DIR)/5_route.odb
 eco: $(BUILD_DIR)/5_2_eco.odb
 finish: $(BUILD_DIR)/6_final.gds
 gds: $(BUILD_DIR)/6_final.gds
 
 # SIGNATURES
-SIGNATURE_4_cts = $(BUILD_DIR)/3_place.odb $(FLOW_SCRIPTS) flow/lib/repair_vt.tcl flow/lib/cts.tcl \
+SIGNATURE_4_cts = $(BUILD_DIR)/3_place.odb $(FLOW_SCRIPTS) flow/lib/repair_vt.tcl flow/lib/cts.tcl flow/lib/scan_tree.tcl \
   flow/$(DESIGN)/clock.tcl
 SETTINGS_4_cts = $(OPENROAD) -version
-SIGNATURE_5_route = $(BUILD_DIR)/4_cts.odb $(FLOW_SCRIPTS) flow/lib/repair_vt.tcl flow/lib/route.tcl
-SETTINGS_5_route = $(OPENROAD) -version && echo "threads $(ROUTE_THREADS)"
+SIGNATURE_5_1_grt = $(BUILD_DIR)/4_cts.odb $(FLOW_SCRIPTS) flow/lib/repair_vt.tcl flow/lib/route.tcl
+SETTINGS_5_1_grt = $(OPENROAD) -version && echo "threads $(ROUTE_THREADS)"
+SIGNATURE_5_route = $(BUILD_DIR)/5_1_grt.odb $(FLOW_SCRIPTS) flow/lib/repair_vt.tcl flow/lib/route.tcl
+SETTINGS_5_route = $(SETTINGS_5_1_grt)
 SIGNATURE_5_2_eco = $(BUILD_DIR)/5_route.odb $(FLOW_SCRIPTS) flow/lib/repair_vt.tcl flow/lib/eco.tcl
 SETTINGS_5_2_eco = $(SETTINGS_5_route)
 SIGNATURE_6_final = $(BUILD_DIR)/5_2_eco.odb $(FLOW_SCRIPTS) flow/lib/repair_vt.tcl flow/lib/finish.tcl \
@@ -26,7 +29,8 @@ SIGNATURE_6_final = $(BUILD_DIR)/5_2_eco.odb $(FLOW_SCRIPTS) flow/lib/repair_vt.
 SETTINGS_6_final = $(OPENROAD) -version && klayout -v
 
 $(BUILD_DIR)/4_cts.sig: $(BUILD_DIR)/3_place.odb
-$(BUILD_DIR)/5_route.sig: $(BUILD_DIR)/4_cts.odb
+$(BUILD_DIR)/5_1_grt.sig: $(BUILD_DIR)/4_cts.odb
+$(BUILD_DIR)/5_route.sig: $(BUILD_DIR)/5_1_grt.odb
 $(BUILD_DIR)/5_2_eco.sig: $(BUILD_DIR)/5_route.odb
 $(BUILD_DIR)/6_final.sig: $(BUILD_DIR)/5_2_eco.odb
 
@@ -36,9 +40,15 @@ $(BUILD_DIR)/6_final.sig: $(BUILD_DIR)/5_2_eco.odb
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.sig
 	$(call openroad_stage,4_cts,'source flow/lib/repair_vt.tcl' 'load_stage 3_place' 'source flow/lib/cts.tcl')
 
+# Global route, its repair and antennas end at 5_1_grt; detailed routing starts from that
+# database, so that it can be judged and rerun alone.
+$(BUILD_DIR)/5_1_grt.odb: THREADS = $(ROUTE_THREADS)
+$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/5_1_grt.sig
+	$(call openroad_stage,5_1_grt,'set ::clock_tree_built 1' 'source flow/lib/repair_vt.tcl' 'load_stage 4_cts' 'set route_step global' 'source flow/lib/route.tcl')
+
 $(BUILD_DIR)/5_route.odb: THREADS = $(ROUTE_THREADS)
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.sig
-	$(call openroad_stage,5_route,'set ::clock_tree_built 1' 'source flow/lib/repair_vt.tcl' 'load_stage 4_cts' 'source flow/lib/route.tcl')
+	$(call openroad_stage,5_route,'set ::clock_tree_built 1' 'source flow/lib/repair_vt.tcl' 'load_stage 5_1_grt' 'set route_step detail' 'source flow/lib/route.tcl')
 
 # The ECO stage repairs on the extracted wires of the routed database and routes again only
 # the nets that it touched.

@@ -20,7 +20,8 @@ OWN_TARGETS := $(addprefix own-check-,$(OWN_CHECKS))
 OWN_four_state = four-state
 FIGURE_four_state = grep -oE '[0-9]+ (of [0-9]+ )?control outputs (un)?known[a-z0-9 ]*'
 
-OWN_scan_shift = scan-shift SCAN_NETLIST=$(wildcard $(SIGNOFF_NETLIST))
+# The tree stage takes each chain leaf by leaf, so the final netlist goes with its chain file.
+OWN_scan_shift = scan-shift SCAN_NETLIST=$(SIGNOFF_NETLIST) SCAN_CHAINS=$(BUILD_DIR)/4_cts.scan_chains.txt
 FIGURE_scan_shift = grep -oE 'netlist [^ ,]+|[0-9]+ scan flops in the netlist, [0-9]+ on chains|[0-9]+ (of [0-9]+ )?chains$$'
 
 OWN_slvt_share = slvt-final FINAL_NETLIST=$(SIGNOFF_NETLIST)

@@ -84,3 +84,41 @@ yet.
 
 Not run in this record: the route stage, the GDS and the whole sign-off run
 on run 4.
+
+Global and detailed routing
+---------------------------
+
+The route stage of run 4 (commit 99c5f6f scripts) ran global route in 2
+minutes 14 seconds with no overflow. The adjustments moved demand off M2 and
+M3 and onto M5 to M7:
+
+::
+
+    Layer   Demand run 3   Demand run 4   Usage run 4
+    M2      388,758        287,897        48.2%
+    M3      515,020        428,298        43.7%
+    M4      344,656        388,361        38.8%
+    M5      136,277        198,426        19.6%
+    M6      220,839        269,079        33.6%
+    M7        9,386         17,590         2.1%
+
+Repair at global route inserted 22 buffers on 11 slew nets and reported no
+setup or hold violation. That reading was wrong: the tree stage had made the
+``core_clk`` root buffer a ``BUFx24_ASAP7_75t_SL``, and every later session
+read the SLVT Liberty after the database and the SDC, so the buffer had no
+timing arcs and the 21,693 ``core_clk`` register clock pins were unclocked.
+The +981 ps of the scratch global route has the same cause. Reloaded with the
+SLVT Liberty read first (``flow/lib/repair_vt.tcl`` at commit b3e195d), the
+same tree-stage database times every register: -8.2 ps setup and -34 ps hold,
+with the platform's clock wire estimate at placement parasitics.
+
+The 30 slew violations of run 4 were one ``TIEHIx1`` that drove 1,292 pins,
+every macro write mask and the flops that load a constant, at a slew of
+27 ns. The detail placement step now gives each load a tie cell of its own.
+
+Detailed routing on 8 threads, with the untimed repair above, took 11 minutes
+for pin access and 2 hours 7 minutes for its first pass (run 3: not finished
+after 1 hour 50 minutes at 80%), ending that pass with 23,107 violations and
+37.8 GB at its peak. The middle rows took 15 to 16 minutes a tenth (run 3:
+22 to 24). The run ended with the machine's session before its second pass,
+and its database was not kept, so no later figure of run 4 exists.

@@ -51,6 +51,13 @@ report_clock_latency -include_internal_latency > $reports/4_cts.latency.txt
 report_clock_skew -setup >> $reports/4_cts.latency.txt
 report_clock_skew -hold >> $reports/4_cts.latency.txt
 
+# SCAN CHAINS ON THE TREE
+# Each chain takes its flops leaf by leaf (flow/lib/scan_tree.tcl), so that neighbours in a chain
+# share a clock net and their links need no hold buffers.
+source flow/lib/scan_tree.tcl
+restitch_scan_chains_by_leaf $build_dir/4_cts.scan_chains.txt
+estimate_parasitics -placement
+
 # TIMING REPAIR
 # The split clock gates load their enable nets and the scan enable tree again, so the design
 # rules come first, with the scan enable case lifted as in placement.

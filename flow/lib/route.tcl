@@ -1,54 +1,62 @@
 set reports $build_dir/reports
 file mkdir $reports
+if {![info exists route_step]} {
+  set route_step all                    ;# global ends at 5_1_grt, detail starts from it
+}
 
-# LAYERS
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-# Run 3 left M5 and M7 almost unused while M2 to M4 carried most of the demand, and detailed
-# routing then spent most of its time in the middle rows. M2 and M3 get less room, so that
-# global route lifts long nets to the upper layers.
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.4
-set_global_routing_layer_adjustment M4-M7 0.2
+if {$route_step in {global all}} {
 
-# GLOBAL ROUTE
-global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+  # LAYERS
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  # Run 3 left M5 and M7 almost unused while M2 to M4 carried most of the demand, and detailed
+  # routing then spent most of its time in the middle rows. M2 and M3 get less room, so that
+  # global route lifts long nets to the upper layers.
+  set_global_routing_layer_adjustment M2 0.5
+  set_global_routing_layer_adjustment M3 0.4
+  set_global_routing_layer_adjustment M4-M7 0.2
 
-# TIMING AT GLOBAL ROUTE
-estimate_parasitics -global_routing
-report_stage 5_1_grt_before_repair
-set_dont_use $dont_use_cells
-repair_design
+  # GLOBAL ROUTE
+  global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
-# Bounded as in the tree stage, at about 2.5 s a move.
-allow_repair_vt
-repair_timing -setup -repair_tns 0 -max_iterations 200 -verbose
-repair_timing -setup -repair_tns 100 -max_iterations 300 -verbose
-bar_repair_vt
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 5
-set_dont_use $dont_use_cells
+  # TIMING AT GLOBAL ROUTE
+  estimate_parasitics -global_routing
+  report_stage 5_1_grt_before_repair
+  set_dont_use $dont_use_cells
+  repair_design
 
-# Repaired cells are legalised and their nets routed again.
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
-check_placement -verbose
-estimate_parasitics -global_routing
-report_stage 5_1_grt
+  # Bounded as in the tree stage, at about 2.5 s a move.
+  allow_repair_vt
+  repair_timing -setup -repair_tns 0 -max_iterations 200 -verbose
+  repair_timing -setup -repair_tns 100 -max_iterations 300 -verbose
+  bar_repair_vt
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  repair_timing -hold -hold_margin 5
+  set_dont_use $dont_use_cells
 
-# ANTENNAS
-# The kit's LEF has no antenna rules and no diode cell, so this repair finds nothing to do
-# unless the technology LEF changes.
-repair_antennas -iterations 5
+  # Repaired cells are legalised and their nets routed again.
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+  check_placement -verbose
+  estimate_parasitics -global_routing
 
-# DETAILED ROUTE
-detailed_route -output_drc $reports/5_route.drc.rpt -output_maze $reports/5_route.maze.log \
-  -drc_report_iter_step 10 -verbose 1
-check_antennas -report_file $reports/5_route.antenna.txt
+  # ANTENNAS
+  # The kit's LEF has no antenna rules and no diode cell, so this repair finds nothing to do
+  # unless the technology LEF changes.
+  repair_antennas -iterations 5
+  save_stage 5_1_grt
+}
 
-set handle [open $reports/5_route.drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-close $handle
-puts "route: $violations DRC violations after detailed route"
+if {$route_step in {detail all}} {
+  # DETAILED ROUTE
+  detailed_route -output_drc $reports/5_route.drc.rpt -output_maze $reports/5_route.maze.log \
+    -drc_report_iter_step 10 -verbose 1
+  check_antennas -report_file $reports/5_route.antenna.txt
 
-save_stage 5_route
+  set handle [open $reports/5_route.drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  puts "route: $violations DRC violations after detailed route"
+
+  save_stage 5_route
+}
