@@ -3,9 +3,11 @@
 # This file is read before flow.mk, and the targets below name its build folder.
 BUILD_DIR ?= build/$(DESIGN)
 
-# The detailed router's result depends on its thread count, so the route stage always
-# runs with the same number, whatever THREADS says.
-ROUTE_THREADS := 8
+# The detailed router's result depends on its thread count, so the route stages always
+# run with the same number, whatever THREADS says. Run 4's first pass took 2 hours 7 minutes on
+# 8 threads and held 37.8 GB at its end, mostly the design's own shapes, so the router gets
+# 12 of the machine's 15 cores and the few GB more that its workers need.
+ROUTE_THREADS := 12
 
 cts: $(BUILD_DIR)/4_cts.odb
 grt: $(BUILD_DIR)/5_1_grt.odb

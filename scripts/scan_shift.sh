@@ -183,7 +183,7 @@ for master in sorted({master for master, pins in instances.values()}):
         continue
     if master.startswith("ICG"):
         stubs.append("module %s (input CLK, input ENA, input SE, output GCLK);\n"
-                     "  ICGx1_ASAP7_75t_R cell (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));\nendmodule\n" % master)
+                     "  ICGx1_ASAP7_75t_R u_model (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));\nendmodule\n" % master)
         directions[master] = directions["ICGx1_ASAP7_75t_R"]
     elif all(not any(pins.values()) for other, pins in instances.values() if other == master):
         stubs.append("module %s ();\nendmodule\n" % master)

@@ -115,7 +115,8 @@ global_route -end_incremental -congestion_report_file $reports/5_2_eco_congestio
 global_connect
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports/5_2_eco.drc.rpt -verbose 1
+# Bounded like the route stage, so that violations left from it cannot keep the ECO running.
+detailed_route -output_drc $reports/5_2_eco.drc.rpt -droute_end_iter 10 -verbose 1
 set handle [open $reports/5_2_eco.drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle

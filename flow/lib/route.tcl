@@ -49,8 +49,11 @@ if {$route_step in {global all}} {
 
 if {$route_step in {detail all}} {
   # DETAILED ROUTE
+  # The search and repair passes stop after the fifteenth, so that a run that does not
+  # converge ends with its violations listed in the report instead of running for hours.
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
   detailed_route -output_drc $reports/5_route.drc.rpt -output_maze $reports/5_route.maze.log \
-    -drc_report_iter_step 10 -verbose 1
+    -drc_report_iter_step 5 -droute_end_iter 15 -verbose 1
   check_antennas -report_file $reports/5_route.antenna.txt
 
   set handle [open $reports/5_route.drc.rpt]

@@ -76,14 +76,14 @@ project's sign-off; only its `SIGNOFF PASS` verdict signs the design off.
 |---|---|
 | `make test` | CI: `signoff --only lock,design,bench,coverage,mutants`, beside it the flow through global placement, then `signoff --early` on that database and the floorplan check |
 | `make signoff` | every stage to GDS, the whole `signoff` run, then the own checks, one result line each |
-| `make synth`, `floorplan`, `gplace`, `place`, `cts`, `route`, `finish` | one flow stage each, into `build/umbrail_xbar/` |
+| `make synth`, `floorplan`, `gplace`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | one flow stage each, into `build/umbrail_xbar/`: `grt` is global route with its repair, `route` detailed routing from it, `eco` the repair on extracted parasitics of the routed database, `finish` fill, netlist, GDS and SPEF |
 | `make four-state`, `scan-shift`, `slvt-share`, `slvt-final`, `floorplan-check`, `port_skew` | the project's own checks |
 | `make model` | both Murphi models (outside CI, about 4 minutes) |
 | `make picture` | the layout picture in `runs/` |
 
 The test command is `make test` (`.ci/run` calls it). Each stage of the flow is
 redone when the content of its inputs changes. `THREADS` sets the thread count
-(4 by default); detailed routing always runs on 8 threads, so that its result
+(4 by default); the route stages always run on 12 threads, so that their result
 repeats. CI took 24 minutes on a clean clone (commit 6d07140, with a tree-stage run
 beside it).
 
