@@ -6,7 +6,8 @@ BUILD_DIR ?= build/$(DESIGN)
 # The detailed router's result depends on its thread count, so the route stages always
 # run with the same number, whatever THREADS says. Run 4's first pass took 2 hours 7 minutes on
 # 8 threads and held 37.8 GB at its end, mostly the design's own shapes, so the router gets
-# 12 of the machine's 15 cores and the few GB more that its workers need.
+# 12 of the machine's 15 cores and the few GB more that its workers need. The setting is private
+# to those targets, so that stages remade on their way keep THREADS.
 ROUTE_THREADS := 12
 
 cts: $(BUILD_DIR)/4_cts.odb
@@ -44,17 +45,17 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.sig
 
 # Global route, its repair and antennas end at 5_1_grt; detailed routing starts from that
 # database, so that it can be judged and rerun alone.
-$(BUILD_DIR)/5_1_grt.odb: THREADS = $(ROUTE_THREADS)
+$(BUILD_DIR)/5_1_grt.odb: private THREADS = $(ROUTE_THREADS)
 $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/5_1_grt.sig
 	$(call openroad_stage,5_1_grt,'set ::clock_tree_built 1' 'source flow/lib/repair_vt.tcl' 'load_stage 4_cts' 'set route_step global' 'source flow/lib/route.tcl')
 
-$(BUILD_DIR)/5_route.odb: THREADS = $(ROUTE_THREADS)
+$(BUILD_DIR)/5_route.odb: private THREADS = $(ROUTE_THREADS)
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.sig
 	$(call openroad_stage,5_route,'set ::clock_tree_built 1' 'source flow/lib/repair_vt.tcl' 'load_stage 5_1_grt' 'set route_step detail' 'source flow/lib/route.tcl')
 
 # The ECO stage repairs on the extracted wires of the routed database and routes again only
 # the nets that it touched.
-$(BUILD_DIR)/5_2_eco.odb: THREADS = $(ROUTE_THREADS)
+$(BUILD_DIR)/5_2_eco.odb: private THREADS = $(ROUTE_THREADS)
 $(BUILD_DIR)/5_2_eco.odb: $(BUILD_DIR)/5_2_eco.sig
 	$(call openroad_stage,5_2_eco,'set ::clock_tree_built 1' 'source flow/lib/repair_vt.tcl' 'load_stage 5_route' 'source flow/lib/eco.tcl')
 

@@ -4,6 +4,7 @@
 # (every failure listed in signoff/pending) counts as passed, as signoff's own exit code has it.
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 SIGNOFF_LOGS := build/own_checks/signoff
 SIGNOFF_NETLIST ?= $(BUILD_DIR)/6_final.v
@@ -52,7 +53,7 @@ signoff: $(BUILD_DIR)/6_final.gds
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/*.result
 	@set -o pipefail; \
-	if $(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_LOGS)/signoff.log; \
+	if $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOGS)/signoff.log; \
 	then verdict=$$(grep -oE '^SIGNOFF (PASS|OPEN)' $(SIGNOFF_LOGS)/signoff.log | tail -1 | cut -d' ' -f2); \
 	fi; \
 	line=$$(grep '^SIGNOFF ' $(SIGNOFF_LOGS)/signoff.log | tail -1); \

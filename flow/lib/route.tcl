@@ -10,10 +10,13 @@ if {$route_step in {global all}} {
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
   # Run 3 left M5 and M7 almost unused while M2 to M4 carried most of the demand, and detailed
   # routing then spent most of its time in the middle rows. M2 and M3 get less room, so that
-  # global route lifts long nets to the upper layers.
-  set_global_routing_layer_adjustment M2 0.5
-  set_global_routing_layer_adjustment M3 0.4
-  set_global_routing_layer_adjustment M4-M7 0.2
+  # global route lifts long nets to the upper layers. On run 6's tree-stage database, scratch
+  # global routes all ended without overflow; against 0.5, 0.4 and 0.2 above, these values
+  # took 29% of the demand off M2 and 10% off M3 for 2% more wire and 1.4 ps of worst slack.
+  set_global_routing_layer_adjustment M2 0.65
+  set_global_routing_layer_adjustment M3 0.5
+  set_global_routing_layer_adjustment M4 0.3
+  set_global_routing_layer_adjustment M5-M7 0.15
 
   # GLOBAL ROUTE
   global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_congestion.rpt -verbose
@@ -24,10 +27,11 @@ if {$route_step in {global all}} {
   set_dont_use $dont_use_cells
   repair_design
 
-  # Bounded as in the tree stage, at about 2.5 s a move.
+  # One bounded pass over all failing endpoints. In run 6's tree stage the two passes took
+  # about 45 minutes for 187 ps (-336 to -149 ps after the first), and what fails is the
+  # clock gate enables of the input buffers, which repair alone does not close.
   allow_repair_vt
-  repair_timing -setup -repair_tns 0 -max_iterations 200 -verbose
-  repair_timing -setup -repair_tns 100 -max_iterations 300 -verbose
+  repair_timing -setup -repair_tns 100 -max_iterations 100 -verbose
   bar_repair_vt
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
   repair_timing -hold -hold_margin 5
