@@ -1,5 +1,5 @@
 Run 3: clock gates split before the tree, SLVT in the tree-stage repair
-======================================================================
+=======================================================================
 
 Run 3 is the first run on the RTL with the route fixed at the take of a
 header (cd8bd13). It placed at +0.6 ps with ideal clocks, as run 2 did. The

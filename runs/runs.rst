@@ -17,6 +17,11 @@ Run  Commit   Stage        WNS (ps)   TNS (ns)  Hold (ps) Overflow DRC   Area (u
 3    bf3ca73  route        n/r        n/r       n/r       n/r      n/r   n/r         `r03_clock_gate_split` (stopped in the first pass)
 4    6d07140  place        +0.1       0         -11.9     n/r      n/r   19,981      `r04_register_names`
 4    6d07140  cts          -0.85      -0.0013   -6.8      n/r      n/r   22,947      `r04_register_names`
+4    99c5f6f  grt          n/r        n/r       n/r       0        n/r   n/r         `r04_register_names` (core_clk untimed)
+4    99c5f6f  route        n/r        n/r       n/r       n/r      n/r   n/r         `r04_register_names` (stopped after the first pass)
+5    b3e195d  place        +0.10      0         -11.93    n/r      n/r   20,038      `r05_slvt_liberty_and_ties`
+5    b3e195d  cts          -70.83     -4.84     -3.94     n/r      n/r   23,024      `r05_slvt_liberty_and_ties`
+6    725b1dc  cts          -73.50     -5.51     -1.60     n/r      n/r   22,501      `r06_scan_by_leaf`
 ==== ======== ============ ========== ========= ========= ======== ===== =========== ===================
 
 n/r: not reached or not read in that run.

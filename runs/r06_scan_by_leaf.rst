@@ -1,0 +1,80 @@
+Run 6: scan chains taken leaf by leaf on the tree
+==================================================
+
+Commits 725b1dc (tree stage) and c4cee42 (route stages). Run 6 starts from
+run 5's synthesis, floorplan and placement, rebuilt from the committed files
+on a new machine with the same figures to the last digit (91,508 placed
+instances, 20,038.4 um2, setup +0.10 ps, hold -11.93 ps, no slew violation).
+
+Diagnosis
+---------
+
+Run 5's tree stage inserted 10,021 hold buffers. With ideal clocks every
+placed scan path met hold by about 14 ps (``read_pointer[2][3]_reg/SI`` at FF:
+clock to QN 26.6 ps against 2.7 ps hold and 10 ps uncertainty), so the misses
+came from skew between neighbours of a chain that hang on different leaves.
+The chains were stitched by location after global placement, before any
+leaf existed.
+
+Fix
+---
+
+``flow/lib/scan_tree.tcl`` runs in the tree stage once the tree is built. Each
+chain keeps its flops, and takes them leaf by leaf: the leaves in the order of
+their flops' mean position in the old chain, the flops of a leaf in their old
+order, a synchroniser's second stage still right behind its first. The order
+is written to ``build/umbrail_xbar/4_cts.scan_chains.txt``.
+
+In a scratch session on run 5's placed database with the tree built, the SI
+endpoints within 5 ps of a hold miss at FF fell from 6,888 to 1,158 (D pins:
+4,039 to 3,903). The worst SI setup slack stayed at +361 ps. The scan shift
+check passed on that netlist, all 8 chains and 21,748 flops, once its clock
+gate stubs compiled (``cell`` is a Verilog keyword).
+
+Tree stage
+----------
+
+=============================== ============================= =========================
+Figure                          Run 5                         Run 6
+=============================== ============================= =========================
+Scan inputs moved               0                             17,060
+Setup WNS after repair_design   n/r                           -336.4 ps
+Setup WNS after the first pass  n/r                           -148.9 ps (744 endpoints)
+Setup WNS after the second pass -70.83 ps                     -72.6 ps (200 endpoints)
+Hold endpoints / hold buffers   10,923 / 10,021               5,060 / 4,738
+Instances after the stage       111,159                       105,985
+Area after the stage            23,024 um2                    22,501.0 um2
+Setup WNS / TNS (report)        -70.83 ps / -4.84 ns          -73.50 ps / -5.51 ns
+Hold WNS at FF (report)         -3.94 ps                      -1.60 ps
+=============================== ============================= =========================
+
+The setup misses left are clock gate enables of the input buffers
+(``u_next_gate`` copies). Their enable path runs from the head registers of
+another port, which sit behind a gate of their own and get the clock about
+120 ps after the capturing gate's clock pin, through the allocation logic
+into the gate's 64.5 ps setup. The two passes took about 45 minutes. The
+``core_clk`` registers see 199 to 467 ps of insertion delay (report
+``4_cts.latency.txt``).
+
+The stage log of run 6's tree stage was overwritten when a later make started
+the stage again and was stopped; the figures above were read from it while the
+stage ran and from the stage's reports, which were kept.
+
+Global route
+------------
+
+Three scratch global routes on run 6's tree-stage database, without repair,
+all ended with no overflow:
+
+========================= ====================================== ==================== ====================
+Adjustment M2/M3/M4/above 0.5/0.4/0.2                            0.65/0.5/0.3/0.15    0.6/0.5/0.4/0.1
+========================= ====================================== ==================== ====================
+M2 demand                 297,690                                210,378              232,814
+M3 demand                 462,358                                417,010              410,737
+M7 demand                 22,768                                 36,607               29,919
+Wirelength                1,197,120 um                           1,220,903 um         1,214,538 um
+Setup WNS / TNS           -120.9 ps / -25.1 ns                   -122.3 ps / -27.7 ns -134.1 ps / -31.1 ns
+Hold WNS at FF            -7.4 ps                                -8.8 ps              -9.7 ps
+========================= ====================================== ==================== ====================
+
+The route stages take the second set.
