@@ -78,3 +78,22 @@ Hold WNS at FF            -7.4 ps                                -8.8 ps        
 ========================= ====================================== ==================== ====================
 
 The route stages take the second set.
+
+The global route stage (commit c4cee42, 12 threads) routed with those
+adjustments and no overflow, then repaired: ``repair_design`` took the 208
+slew violations to 11 (47 buffers on 24 nets), one setup pass of 561 resizes
+and 16 buffers went from -122.3 ps to +0.3 ps with no failing endpoint, and
+hold repair put 255 buffers on 265 endpoints. After legalisation and the
+incremental global route the stage reports:
+
+::
+
+    instances 106302
+    design area 22535.1 um2
+    worst slack max 0.29
+    worst slack min 4.21
+    tns max 0.00
+    max slew violations 11
+
+The stage took 24 minutes.
+

@@ -22,6 +22,7 @@ Run  Commit   Stage        WNS (ps)   TNS (ns)  Hold (ps) Overflow DRC   Area (u
 5    b3e195d  place        +0.10      0         -11.93    n/r      n/r   20,038      `r05_slvt_liberty_and_ties`
 5    b3e195d  cts          -70.83     -4.84     -3.94     n/r      n/r   23,024      `r05_slvt_liberty_and_ties`
 6    725b1dc  cts          -73.50     -5.51     -1.60     n/r      n/r   22,501      `r06_scan_by_leaf`
+6    c4cee42  grt          +0.29      0         +4.21     0        n/r   22,535      `r06_scan_by_leaf`
 ==== ======== ============ ========== ========= ========= ======== ===== =========== ===================
 
 n/r: not reached or not read in that run.
