@@ -252,8 +252,11 @@ the same limits as the base.
 * Modes are ``func`` (``scan_en`` low) and ``shift`` (``scan_en`` high, both
   clocks at 100 MHz). There are eight scan chains on ``scan_in[7:0]`` and
   ``scan_out[7:0]``. Chain 7 holds the ``reg_clk`` registers and chains 0 to
-  6 the core registers, so no chain mixes clocks. Chain lengths are to be
-  filled from the first synthesis run. Clock gates are ICG cells whose SE is
+  6 the core registers, so no chain mixes clocks. With run 6's netlist,
+  chains 0 to 6 hold 3,096 or 3,097 flops and chain 7 holds 75. The chains
+  are stitched by location after global placement and taken leaf by leaf
+  once the clock tree is built, so that neighbours share a clock net
+  (``runs/r06_scan_by_leaf.rst``). Clock gates are ICG cells whose SE is
   ``scan_en``.
 * The pass-through flops have no reset, enable or clock gate.
 
