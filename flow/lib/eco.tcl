@@ -123,17 +123,27 @@ global_connect
 
 # DETAILED ROUTE
 # Bounded like the route stage, so that violations left from it cannot keep the ECO running.
-detailed_route -output_drc $reports/5_2_eco.drc.rpt -droute_end_iter 10 -verbose 1
-set handle [open $reports/5_2_eco.drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-close $handle
-puts "eco: $violations DRC violations after detailed route"
+# When the repair changed nothing, the routed wires stand and the router is not run, since a
+# detailed route of this design takes about 20 minutes however small the change.
+if {[dict size $changed_cells] || $stale} {
+  detailed_route -output_drc $reports/5_2_eco.drc.rpt -droute_end_iter 10 -verbose 1
+  set handle [open $reports/5_2_eco.drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  puts "eco: $violations DRC violations after detailed route"
+} else {
+  puts "eco: no cell or net changed, the routed wires stand"
+}
 
 save_stage 5_2_eco
 
 # TIMING AFTER THE ECO
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_2_eco.spef
+if {[dict size $changed_cells] || $stale} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/5_2_eco.spef
+} else {
+  file copy -force $build_dir/5_2_eco.before.spef $build_dir/5_2_eco.spef
+}
 dict for {corner tag} $corners {
   read_spef -corner $corner $build_dir/5_2_eco.spef
 }
