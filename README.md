@@ -25,9 +25,9 @@ parts of the flow and what remains open are listed below.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup WNS / TNS at 820 MHz, SS | 0 / 0 | +0.2 ps / 0 at global route (estimated parasitics, built tree); -0.85 ps / -1.3 ps after the tree stage of run 4 (setup repair reached +0.1 ps before the hold buffers); sign-off timing not yet run | runs 3 (bf3ca73) and 4 (6d07140) |
+| Setup WNS / TNS at 820 MHz, SS | 0 / 0 | +0.29 ps / 0 at global route (estimated parasitics, built tree); -73.5 ps / -5.51 ns after the tree stage; sign-off timing not yet run | run 6 (725b1dc tree, c4cee42 global route) |
 | Setup WNS / TNS at 850 MHz (ECO), SS | 0 / 0 | not run | |
-| Hold at SS and FF | clean | +4.1 ps at FF at global route of run 3 (estimate); -6.8 ps at FF after the tree stage of run 4 | runs 3 and 4 |
+| Hold at SS and FF | clean | +4.21 ps at FF at global route (estimate); -1.60 ps at FF after the tree stage | run 6 |
 | SLVT share of cells | at most 25% (20% held in the base) | 627 SLVT cells after the tree stage, about 0.6% | run 3 |
 | Header latency, input pin to output pin | at most 8 cycles | 6 | bench `test=latency` (cd8bd13) |
 | Output flits per cycle | 1.0 | 1.000 | bench `test=permutation` (cd8bd13) |
@@ -38,7 +38,7 @@ parts of the flow and what remains open are listed below.
 | Static IR drop per rail | at most 3% (2.8% planned) | not yet measured by sign-off | |
 | Line and branch coverage | 90% | 99.7% and 99.7% | CI (bf3ca73) |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | CI (bf3ca73) |
-| Placed cells | about 50,000 (an estimate) | 83,719 standard cells placed (run 4), 109,121 instances after the tree (run 3) | runs 3 and 4 |
+| Placed cells | about 50,000 (an estimate) | 85,029 standard cells placed, 99,823 after global route with the tree, hold and repair buffers (taps and macros not counted) | run 6 |
 | Utilization at the floorplan | 46% | 46.3% | CI floorplan check (bf3ca73) |
 
 ## RTL freeze
@@ -103,13 +103,25 @@ Each script was seen to fail once on a bad input.
 
 These are the items not met or not yet measured.
 
-* Routing, GDS and the whole `signoff` run are not finished. Run 3 reached
-  global route with no overflow, but its detailed routing was still in its
-  first pass after two hours (`runs/r03_clock_gate_split.rst`) and was
-  stopped once the synthesis fix below made its netlist stale. Run 4 starts
-  again from synthesis with global route adjusted to lift nets off M2 and
-  M3. No timing above comes from extracted parasitics, and the 850 MHz ECO
-  revision does not exist yet.
+* Routing, GDS and the whole `signoff` run are not finished. Run 6 reached
+  global route with no overflow, +0.29 ps of setup and +4.21 ps of hold at
+  FF (estimated parasitics, `runs/r06_scan_by_leaf.rst`). Its detailed
+  routing on 12 threads took about 2 hours for its first pass; what it
+  reached before this revision was written is in that record. No timing
+  above comes from extracted parasitics, and the 850 MHz ECO revision does
+  not exist yet.
+* The tree stage leaves setup misses on the clock gate enables of the input
+  buffers (-73.5 ps, 200 endpoints in run 6): their enable comes from the
+  head registers of another port, which hang behind a gate of their own and
+  see the clock about 120 ps after the capturing gate does. Global route
+  repair met them on estimated wires; extracted timing has not been read.
+  The tree stage's two setup passes take about 45 minutes, which global
+  route's single pass of about 10 minutes repeats.
+* Detailed routing is slow in the middle rows, where the crossbar and the
+  pass-through bus meet: about 20 minutes a tenth of the die there in run 6's
+  first pass, against 4 at the north and south edges.
+* The logs of run 6's floorplan and tree stages were overwritten when make
+  started those stages again and they were stopped; their reports were kept.
 * The `rtl` check failed on run 3's netlist, because synthesis widened each
   unpacked array into one word named after element 0 and folded flops that
   only load a constant (`runs/r04_register_names.rst`). With the fixed
@@ -129,8 +141,8 @@ These are the items not met or not yet measured.
   synchronised reset, which is itself random until the first edges. Sign-off
   starts its RTL runs from zeros and netlists carry no assertions, so no check
   sees it.
-* The design is 1.7 times the planned 50,000 cells (83,719 placed standard
-  cells in run 4). The flops of the head queues, window registers and egress queues
+* The design is 1.7 times the planned 50,000 cells (85,029 placed standard
+  cells in run 6). The flops of the head queues, window registers and egress queues
   set the size. `STT_ENTRIES` stays at 16, since 8 entries would remove about
   3,000 cells but limit a port to one read every 4 cycles only for round trips
   up to 32 cycles.
