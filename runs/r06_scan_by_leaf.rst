@@ -97,3 +97,36 @@ incremental global route the stage reports:
 
 The stage took 24 minutes.
 
+
+Detailed route
+--------------
+
+Detailed routing (commit c4cee42, 12 threads, at most 15 passes) started from
+that database. Pin access took 12 minutes. The first pass took 2 hours 21
+minutes (25.5 CPU hours, so about 11 threads busy on average) and held
+38.5 GB at its peak. Its first five tenths took 4 to 11 minutes each and
+its last five 19 to 25 minutes each (the router's progress counts work
+units, not rows). It ended with 31,392 violations, most of them on M2 and
+M3:
+
+::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0      0    574      0    490      0     76      0     26      0
+    EOL                  0      0    947      0    209      0    255      0     28      0     12      0      0
+    Metal Spacing      114      0    663      0   2045      0   1277      0    437      0     80      0      8
+    Recheck              8      0   4897      0   3547      0   1284      0    348      0     68      0      4
+    Short                0      1   1477     60    327     22    947     72    445     30    229      2      6
+    eolKeepOut           0      0   8163      0    693      0   1334      0    145      0     42      0      0
+
+The wire came to 1,014,017 um (M2 120,995, M3 253,012, M4 244,495, M5
+179,450, M6 194,829, M7 21,233) with 1,174,255 vias, 593,603 of them
+between M2 and M3.
+
+Run 4's first pass, with adjustments of 0.5, 0.4 and 0.2, on 8 threads and
+4,000 more instances, took 2 hours 7 minutes and ended with 23,107
+violations. The higher adjustments of run 6 took demand off M2 in global
+route but did not make detailed routing easier: M2's end-of-line keep-outs
+and rechecks, at the pins, are the largest share, and global route's
+capacity figures do not see them. The next route runs with run 4's
+adjustments again.

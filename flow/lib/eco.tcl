@@ -52,10 +52,9 @@ report_stage 5_2_eco_before
 # The incremental global route keeps the layers and adjustments of the route stage
 # (flow/lib/route.tcl), so that rerouted nets follow the same plan.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment M2 0.65
-set_global_routing_layer_adjustment M3 0.5
-set_global_routing_layer_adjustment M4 0.3
-set_global_routing_layer_adjustment M5-M7 0.15
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-M7 0.2
 global_route -start_incremental
 repair_design
 

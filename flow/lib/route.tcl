@@ -10,13 +10,13 @@ if {$route_step in {global all}} {
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
   # Run 3 left M5 and M7 almost unused while M2 to M4 carried most of the demand, and detailed
   # routing then spent most of its time in the middle rows. M2 and M3 get less room, so that
-  # global route lifts long nets to the upper layers. On run 6's tree-stage database, scratch
-  # global routes all ended without overflow; against 0.5, 0.4 and 0.2 above, these values
-  # took 29% of the demand off M2 and 10% off M3 for 2% more wire and 1.4 ps of worst slack.
-  set_global_routing_layer_adjustment M2 0.65
-  set_global_routing_layer_adjustment M3 0.5
-  set_global_routing_layer_adjustment M4 0.3
-  set_global_routing_layer_adjustment M5-M7 0.15
+  # global route lifts long nets to the upper layers. Run 6 tried 0.65, 0.5, 0.3 and 0.15: global
+  # route took 29% of the demand off M2, but the first detailed pass took 2 hours 21 minutes on
+  # 12 threads and left 31,392 violations, most of them M2 end-of-line keep-outs at the pins,
+  # where run 4 with these values took 2 hours 7 minutes on 8 threads and left 23,107.
+  set_global_routing_layer_adjustment M2 0.5
+  set_global_routing_layer_adjustment M3 0.4
+  set_global_routing_layer_adjustment M4-M7 0.2
 
   # GLOBAL ROUTE
   global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_congestion.rpt -verbose

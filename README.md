@@ -117,9 +117,11 @@ These are the items not met or not yet measured.
   repair met them on estimated wires; extracted timing has not been read.
   The tree stage's two setup passes take about 45 minutes, which global
   route's single pass of about 10 minutes repeats.
-* Detailed routing is slow in the middle rows, where the crossbar and the
-  pass-through bus meet: about 20 minutes a tenth of the die there in run 6's
-  first pass, against 4 at the north and south edges.
+* Detailed routing is the longest stage. Run 6's first pass took 2 hours 21
+  minutes on 12 threads and ended with 31,392 violations, most of them M2
+  end-of-line keep-outs and rechecks at the pins; run 4's, with lower global
+  route adjustments, took 2 hours 7 minutes on 8 threads and ended with
+  23,107. The route stage is back at run 4's adjustments.
 * The logs of run 6's floorplan and tree stages were overwritten when make
   started those stages again and they were stopped; their reports were kept.
 * The `rtl` check failed on run 3's netlist, because synthesis widened each
