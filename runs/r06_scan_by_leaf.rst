@@ -130,3 +130,10 @@ route but did not make detailed routing easier: M2's end-of-line keep-outs
 and rechecks, at the pins, are the largest share, and global route's
 capacity figures do not see them. The next route runs with run 4's
 adjustments again.
+
+The second pass reached its first tenth after 18 minutes 34 seconds, at
+38.5 GB, slower than the first pass's. At that rate it would have taken about
+three hours, so the run was stopped there, and no routed database, GDS or
+sign-off run comes from run 6. Bounding the router to 15 passes does not
+bound it in time at this rate: the design's routability at the pins, not
+the pass count, sets the routing time.

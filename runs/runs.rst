@@ -6,23 +6,25 @@ slow corner (SS, 0.63 V, 100 C) with the func SDC, 5% OCV and 36.6 ps setup
 uncertainty unless a row says otherwise. Hold is read at the fast corner.
 Area is standard cells and macros over the core.
 
-==== ======== ============ ========== ========= ========= ======== ===== =========== ===================
-Run  Commit   Stage        WNS (ps)   TNS (ns)  Hold (ps) Overflow DRC   Area (um2)  Record
-==== ======== ============ ========== ========= ========= ======== ===== =========== ===================
-1    8668d67  place        -240.6     -109.5    -12.8     n/r      n/r   19,536      `r01_first_place`
-2    b7fb160  place        +1.1       0         -13.2     n/r      n/r   19,652      `r02_admission_and_repair`
-3    cd8bd13  place        +0.6       0         -14.2     n/r      n/r   19,862      `r03_clock_gate_split`
-3    bf3ca73  cts          -0.25      -0.0003   +2.7      n/r      n/r   22,835      `r03_clock_gate_split`
-3    bf3ca73  grt          +0.2       0         +4.1      0        n/r   22,912      `r03_clock_gate_split`
-3    bf3ca73  route        n/r        n/r       n/r       n/r      n/r   n/r         `r03_clock_gate_split` (stopped in the first pass)
-4    6d07140  place        +0.1       0         -11.9     n/r      n/r   19,981      `r04_register_names`
-4    6d07140  cts          -0.85      -0.0013   -6.8      n/r      n/r   22,947      `r04_register_names`
-4    99c5f6f  grt          n/r        n/r       n/r       0        n/r   n/r         `r04_register_names` (core_clk untimed)
-4    99c5f6f  route        n/r        n/r       n/r       n/r      n/r   n/r         `r04_register_names` (stopped after the first pass)
-5    b3e195d  place        +0.10      0         -11.93    n/r      n/r   20,038      `r05_slvt_liberty_and_ties`
-5    b3e195d  cts          -70.83     -4.84     -3.94     n/r      n/r   23,024      `r05_slvt_liberty_and_ties`
-6    725b1dc  cts          -73.50     -5.51     -1.60     n/r      n/r   22,501      `r06_scan_by_leaf`
-6    c4cee42  grt          +0.29      0         +4.21     0        n/r   22,535      `r06_scan_by_leaf`
-==== ======== ============ ========== ========= ========= ======== ===== =========== ===================
+==== ======== ============ ========== ========= ========= ======== ====== =========== ===================
+Run  Commit   Stage        WNS (ps)   TNS (ns)  Hold (ps) Overflow DRC    Area (um2)  Record
+==== ======== ============ ========== ========= ========= ======== ====== =========== ===================
+1    8668d67  place        -240.6     -109.5    -12.8     n/r      n/r    19,536      `r01_first_place`
+2    b7fb160  place        +1.1       0         -13.2     n/r      n/r    19,652      `r02_admission_and_repair`
+3    cd8bd13  place        +0.6       0         -14.2     n/r      n/r    19,862      `r03_clock_gate_split`
+3    bf3ca73  cts          -0.25      -0.0003   +2.7      n/r      n/r    22,835      `r03_clock_gate_split`
+3    bf3ca73  grt          +0.2       0         +4.1      0        n/r    22,912      `r03_clock_gate_split`
+3    bf3ca73  route        n/r        n/r       n/r       n/r      n/r    n/r         `r03_clock_gate_split` (stopped in the first pass)
+4    6d07140  place        +0.1       0         -11.9     n/r      n/r    19,981      `r04_register_names`
+4    6d07140  cts          -0.85      -0.0013   -6.8      n/r      n/r    22,947      `r04_register_names`
+4    99c5f6f  grt          n/r        n/r       n/r       0        n/r    n/r         `r04_register_names` (core_clk untimed)
+4    99c5f6f  route        n/r        n/r       n/r       n/r      n/r    n/r         `r04_register_names` (stopped after the first pass)
+5    b3e195d  place        +0.10      0         -11.93    n/r      n/r    20,038      `r05_slvt_liberty_and_ties`
+5    b3e195d  cts          -70.83     -4.84     -3.94     n/r      n/r    23,024      `r05_slvt_liberty_and_ties`
+6    725b1dc  cts          -73.50     -5.51     -1.60     n/r      n/r    22,501      `r06_scan_by_leaf`
+6    c4cee42  grt          +0.29      0         +4.21     0        n/r    22,535      `r06_scan_by_leaf`
+6    c4cee42  route        n/r        n/r       n/r       n/r      31,392 n/r         `r06_scan_by_leaf` (stopped in the second pass)
+==== ======== ============ ========== ========= ========= ======== ====== =========== ===================
 
-n/r: not reached or not read in that run.
+n/r: not reached or not read in that run. The DRC figure of run 6's route row
+is the detailed router's own count after its first pass.

@@ -106,10 +106,10 @@ These are the items not met or not yet measured.
 * Routing, GDS and the whole `signoff` run are not finished. Run 6 reached
   global route with no overflow, +0.29 ps of setup and +4.21 ps of hold at
   FF (estimated parasitics, `runs/r06_scan_by_leaf.rst`). Its detailed
-  routing on 12 threads took about 2 hours for its first pass; what it
-  reached before this revision was written is in that record. No timing
-  above comes from extracted parasitics, and the 850 MHz ECO revision does
-  not exist yet.
+  routing on 12 threads took 2 hours 21 minutes for the first pass (31,392
+  violations) and 18 minutes for the first tenth of the second, and was
+  stopped there. No timing above comes from extracted parasitics, and the
+  850 MHz ECO revision does not exist yet.
 * The tree stage leaves setup misses on the clock gate enables of the input
   buffers (-73.5 ps, 200 endpoints in run 6): their enable comes from the
   head registers of another port, which hang behind a gate of their own and
