@@ -137,3 +137,10 @@ three hours, so the run was stopped there, and no routed database, GDS or
 sign-off run comes from run 6. Bounding the router to 15 passes does not
 bound it in time at this rate: the design's routability at the pins, not
 the pass count, sets the routing time.
+
+A count of signal pins and cell area in 10 um bins of the global-route
+database (cells only, taps and macros left out) puts a median of 1,118 pins
+in a bin (90th percentile 1,364). The densest bins lie in the channels
+between the SRAMs at the north and south edges, at 1,440 to 1,570 pins and
+68 to 83% of the bin's area in cells, against 42 to 54% in the dense bins of
+the middle rows.
