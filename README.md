@@ -84,8 +84,8 @@ project's sign-off; only its `SIGNOFF PASS` verdict signs the design off.
 The test command is `make test` (`.ci/run` calls it). Each stage of the flow is
 redone when the content of its inputs changes. `THREADS` sets the thread count
 (4 by default); the route stages always run on 12 threads, so that their result
-repeats. CI took 24 minutes on a clean clone (commit 6d07140, with a tree-stage run
-beside it).
+repeats. CI took 25 minutes on a clean clone (commit ec15770, alone on the
+machine).
 
 ## Own checks
 
