@@ -9,6 +9,8 @@ BUILD_DIR ?= build/$(DESIGN)
 # 12 of the machine's 15 cores and the few GB more that its workers need. The setting is private
 # to those targets, so that stages remade on their way keep THREADS.
 ROUTE_THREADS := 12
+# Detailed routing runs alone on the machine and gets 14 cores.
+DETAIL_ROUTE_THREADS := 14
 
 cts: $(BUILD_DIR)/4_cts.odb
 grt: $(BUILD_DIR)/5_1_grt.odb
@@ -23,8 +25,8 @@ SIGNATURE_4_cts = $(BUILD_DIR)/3_place.odb $(FLOW_SCRIPTS) flow/lib/repair_vt.tc
 SETTINGS_4_cts = $(OPENROAD) -version
 SIGNATURE_5_1_grt = $(BUILD_DIR)/4_cts.odb $(FLOW_SCRIPTS) flow/lib/repair_vt.tcl flow/lib/route.tcl
 SETTINGS_5_1_grt = $(OPENROAD) -version && echo "threads $(ROUTE_THREADS)"
-SIGNATURE_5_route = $(BUILD_DIR)/5_1_grt.odb $(FLOW_SCRIPTS) flow/lib/repair_vt.tcl flow/lib/route.tcl
-SETTINGS_5_route = $(SETTINGS_5_1_grt)
+SIGNATURE_5_route = $(BUILD_DIR)/5_1_grt.odb $(FLOW_SCRIPTS) flow/lib/repair_vt.tcl flow/lib/detail_route.tcl
+SETTINGS_5_route = $(OPENROAD) -version && echo "threads $(DETAIL_ROUTE_THREADS)"
 SIGNATURE_5_2_eco = $(BUILD_DIR)/5_route.odb $(FLOW_SCRIPTS) flow/lib/repair_vt.tcl flow/lib/eco.tcl
 SETTINGS_5_2_eco = $(SETTINGS_5_route)
 SIGNATURE_6_final = $(BUILD_DIR)/5_2_eco.odb $(FLOW_SCRIPTS) flow/lib/repair_vt.tcl flow/lib/finish.tcl \
@@ -47,11 +49,11 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.sig
 # database, so that it can be judged and rerun alone.
 $(BUILD_DIR)/5_1_grt.odb: private THREADS = $(ROUTE_THREADS)
 $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/5_1_grt.sig
-	$(call openroad_stage,5_1_grt,'set ::clock_tree_built 1' 'source flow/lib/repair_vt.tcl' 'load_stage 4_cts' 'set route_step global' 'source flow/lib/route.tcl')
+	$(call openroad_stage,5_1_grt,'set ::clock_tree_built 1' 'source flow/lib/repair_vt.tcl' 'load_stage 4_cts' 'source flow/lib/route.tcl')
 
-$(BUILD_DIR)/5_route.odb: private THREADS = $(ROUTE_THREADS)
+$(BUILD_DIR)/5_route.odb: private THREADS = $(DETAIL_ROUTE_THREADS)
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.sig
-	$(call openroad_stage,5_route,'set ::clock_tree_built 1' 'source flow/lib/repair_vt.tcl' 'load_stage 5_1_grt' 'set route_step detail' 'source flow/lib/route.tcl')
+	$(call openroad_stage,5_route,'set ::clock_tree_built 1' 'source flow/lib/repair_vt.tcl' 'load_stage 5_1_grt' 'source flow/lib/detail_route.tcl')
 
 # The ECO stage repairs on the extracted wires of the routed database and routes again only
 # the nets that it touched.

@@ -78,6 +78,14 @@ proc load_stage {stage} {
   set_dont_use $dont_use_cells
   read_sdc $flow_sdc
   set_rc
+  set_cell_padding
+}
+
+# The padding lives in the session, not in the database, so every stage that places or
+# legalizes cells sets it again.
+proc set_cell_padding {} {
+  global cell_padding_sites
+  set_placement_padding -global -left $cell_padding_sites -right $cell_padding_sites
 }
 
 # Each file is written under a temporary name and then moved, so that a stopped run

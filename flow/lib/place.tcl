@@ -6,11 +6,12 @@ set block [ord::get_db_block]
 if {$place_step in {global all}} {
 
   # GLOBAL PLACEMENT
-  # The cells fill close to half of the free area between the macros, and the crossbar is
-  # bound by its wires, so the target density spreads the logic only moderately. A single
+  # The cells fill close to half of the free area between the macros, and with their padding
+  # (setup.tcl) about 54%, so the target density leaves the logic spread almost evenly. A single
   # timing-driven pass at 30% overflow came within 0.5% of the wirelength of the default two
   # passes in 70% of the time (14 against 20 minutes on four threads).
-  global_placement -timing_driven -routability_driven -density 0.55 \
+  global_placement -timing_driven -routability_driven -density $place_density \
+    -pad_left $cell_padding_sites -pad_right $cell_padding_sites \
     -timing_driven_net_reweight_overflow {30}
 
   # SCAN CHAINS

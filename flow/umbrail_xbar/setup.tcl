@@ -70,6 +70,13 @@ set scan_register_chain 7                ;# holds exactly the reg_clk flops
 set scan_chain_file $build_dir/scan_chains.txt
 set synchroniser_first_stage *.meta_reg
 
+# PLACEMENT
+# Each cell keeps one empty site on both sides in global and detailed placement. Run 6's first
+# detailed route pass ended with 31,392 violations, most of them M2 end-of-line keep-outs and
+# rechecks at the pins of abutting cells (runs/r06_scan_by_leaf.rst).
+set cell_padding_sites 1
+set place_density 0.60                   ;# over padded cells, which fill about 54% of the free core
+
 # ROUTING
 # M1 carries only the cell pins and rails, and M8 and M9 carry the power mesh.
 set signal_layers {M2 M7}
