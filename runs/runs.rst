@@ -24,6 +24,9 @@ Run  Commit   Stage        WNS (ps)   TNS (ns)  Hold (ps) Overflow DRC    Area (
 6    725b1dc  cts          -73.50     -5.51     -1.60     n/r      n/r    22,501      `r06_scan_by_leaf`
 6    c4cee42  grt          +0.29      0         +4.21     0        n/r    22,535      `r06_scan_by_leaf`
 6    c4cee42  route        n/r        n/r       n/r       n/r      31,392 n/r         `r06_scan_by_leaf` (stopped in the second pass)
+7    8dada2a  place        +0.04      0         -13.49    n/r      n/r    20,067      `r07_route_schedule`
+7    8dada2a  cts          -147.07    -45.07    -1.11     n/r      n/r    22,489      `r07_route_schedule`
+7    8dada2a  grt          -28.94     -0.185    +4.35     0        n/r    22,535      `r07_route_schedule`
 ==== ======== ============ ========== ========= ========= ======== ====== =========== ===================
 
 n/r: not reached or not read in that run. The DRC figure of run 6's route row
