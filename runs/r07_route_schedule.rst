@@ -82,3 +82,39 @@ adjusted capacity), 1,234,752 um on 100,676 nets. Setup before its repair
 pass, hold repair and legalization -28.94 ps (TNS -0.185 ns), hold +4.35 ps at
 FF, no slew violation, 106,465 instances, 22,535.3 um2. The stage took 26
 minutes.
+
+Detailed route
+--------------
+
+Detailed routing (commit 8dada2a, 14 threads) started from run 7's global
+route. Pin access and the router's set-up took about 15 minutes. The first pass
+took 2 hours 3 minutes (25.2 CPU hours), held 39.0 GB at its peak and left
+34,842 violations, 3,450 more than run 6's first pass:
+
+::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Corner Spacing       0      0      1      0      0      0      0      0      0      0      0      0      0
+    CutSpcTbl            0      0      0      0      0    552      0    455      0     44      0     30      0
+    EOL                  0      0   1440      0    270      0    275      0     25      0     11      0      3
+    Metal Spacing      116      0    769      0   2580      0   1436      0    381      0     69      0     10
+    Recheck             15      0   5257      0   3312      0    980      0    316      0     55      0      1
+    Short                0      1   2346     78    476     31   1158     64    342     36    165      1      1
+    eolKeepOut           0      0   9222      0    921      0   1419      0    126      0     45      0      7
+
+The wire came to 1,030,393 um (M2 171,031, M3 293,807, M4 249,974).
+
+The stage then stepped violation-only passes (``drt::step_dr`` with rip-up of
+the nets around each violation, eight maze iterations, offsets 0 to -6). The
+first of them had done a tenth of its work after 24 minutes 19 seconds, at
+39.0 GB, where the first pass had needed 3 minutes 58 seconds for its first
+tenth and 2 hours 3 minutes for all of it. At that rate the pass alone would
+have taken about four hours, so the run was stopped there, and no routed
+database comes from run 7. A likely reason, not measured: with some 35,000
+violations over the die most workers hold one, so a violation-only pass is no
+cheaper than the router's own second pass, and its eight maze iterations make
+it dearer. The route stage is back at the router's own schedule.
+
+The padding did not lower the first pass's violations (34,842 against 31,392
+in run 6, with 14 threads against 12); the first pass's violations, not the
+schedule, set the routing time.

@@ -27,7 +27,8 @@ Run  Commit   Stage        WNS (ps)   TNS (ns)  Hold (ps) Overflow DRC    Area (
 7    8dada2a  place        +0.04      0         -13.49    n/r      n/r    20,067      `r07_route_schedule`
 7    8dada2a  cts          -147.07    -45.07    -1.11     n/r      n/r    22,489      `r07_route_schedule`
 7    8dada2a  grt          -28.94     -0.185    +4.35     0        n/r    22,535      `r07_route_schedule`
+7    8dada2a  route        n/r        n/r       n/r       n/r      34,842 n/r         `r07_route_schedule` (stopped in the second pass)
 ==== ======== ============ ========== ========= ========= ======== ====== =========== ===================
 
-n/r: not reached or not read in that run. The DRC figure of run 6's route row
-is the detailed router's own count after its first pass.
+n/r: not reached or not read in that run. The DRC figures of the route rows of
+runs 6 and 7 are the detailed router's own counts after its first pass.

@@ -25,9 +25,9 @@ parts of the flow and what remains open are listed below.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup WNS / TNS at 820 MHz, SS | 0 / 0 | +0.29 ps / 0 at global route (estimated parasitics, built tree); -73.5 ps / -5.51 ns after the tree stage; sign-off timing not yet run | run 6 (725b1dc tree, c4cee42 global route) |
+| Setup WNS / TNS at 820 MHz, SS | 0 / 0 | -28.94 ps / -0.185 ns at global route (estimated parasitics, built tree); -147.07 ps / -45.07 ns after the tree stage's one setup pass; sign-off timing not yet run | run 7 (8dada2a) |
 | Setup WNS / TNS at 850 MHz (ECO), SS | 0 / 0 | not run | |
-| Hold at SS and FF | clean | +4.21 ps at FF at global route (estimate); -1.60 ps at FF after the tree stage | run 6 |
+| Hold at SS and FF | clean | +4.35 ps at FF at global route (estimate); -1.11 ps at FF after the tree stage | run 7 (8dada2a) |
 | SLVT share of cells | at most 25% (20% held in the base) | 627 SLVT cells after the tree stage, about 0.6% | run 3 |
 | Header latency, input pin to output pin | at most 8 cycles | 6 | bench `test=latency` (cd8bd13) |
 | Output flits per cycle | 1.0 | 1.000 | bench `test=permutation` (cd8bd13) |
@@ -38,7 +38,7 @@ parts of the flow and what remains open are listed below.
 | Static IR drop per rail | at most 3% (2.8% planned) | not yet measured by sign-off | |
 | Line and branch coverage | 90% | 99.7% and 99.7% | CI (bf3ca73) |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | CI (bf3ca73) |
-| Placed cells | about 50,000 (an estimate) | 85,029 standard cells placed, 99,823 after global route with the tree, hold and repair buffers (taps and macros not counted) | run 6 |
+| Placed cells | about 50,000 (an estimate) | 85,325 standard cells placed, 99,986 after global route with the tree, hold and repair buffers (taps and macros not counted) | run 7 (8dada2a) |
 | Utilization at the floorplan | 46% | 46.3% | CI floorplan check (bf3ca73) |
 
 ## RTL freeze
@@ -103,25 +103,28 @@ Each script was seen to fail once on a bad input.
 
 These are the items not met or not yet measured.
 
-* Routing, GDS and the whole `signoff` run are not finished. Run 6 reached
-  global route with no overflow, +0.29 ps of setup and +4.21 ps of hold at
-  FF (estimated parasitics, `runs/r06_scan_by_leaf.rst`). Its detailed
-  routing on 12 threads took 2 hours 21 minutes for the first pass (31,392
-  violations) and 18 minutes for the first tenth of the second, and was
-  stopped there. No timing above comes from extracted parasitics, and the
-  850 MHz ECO revision does not exist yet.
+* Routing, GDS and the whole `signoff` run are not finished. Run 7 reached
+  global route with no overflow, -28.94 ps of setup (TNS -0.185 ns) and
+  +4.35 ps of hold at FF (estimated parasitics,
+  `runs/r07_route_schedule.rst`). Its detailed routing on 14 threads took 2
+  hours 3 minutes for the first pass, which left 34,842 violations (mostly
+  M2 end-of-line keep-outs and rechecks at the pins); the next pass would
+  have taken about four hours, and the run was stopped. No timing above
+  comes from extracted parasitics, and the 850 MHz ECO revision does not
+  exist yet.
+* Detailed routing has not run to its end: its first pass takes about two
+  hours and its second, at the rate measured in runs 6 and 7, about four,
+  and a stopped router cannot be resumed, since its violation markers are
+  not kept in the database (`runs/r07_route_schedule.rst`). Cell padding, sparser M5 straps
+  and violation-only passes after the first did not shorten it; the first
+  pass's violations set the routing time.
 * The tree stage leaves setup misses on the clock gate enables of the input
-  buffers (-73.5 ps, 200 endpoints in run 6): their enable comes from the
-  head registers of another port, which hang behind a gate of their own and
-  see the clock about 120 ps after the capturing gate does. Global route
-  repair met them on estimated wires; extracted timing has not been read.
-  The tree stage's two setup passes take about 45 minutes, which global
-  route's single pass of about 10 minutes repeats.
-* Detailed routing is the longest stage. Run 6's first pass took 2 hours 21
-  minutes on 12 threads and ended with 31,392 violations, most of them M2
-  end-of-line keep-outs and rechecks at the pins; run 4's, with lower global
-  route adjustments, took 2 hours 7 minutes on 8 threads and ended with
-  23,107. The route stage is back at run 4's adjustments.
+  buffers (run 7: -147.07 ps, TNS -45.07 ns after its one setup pass; global
+  route repair reached -28.94 ps). The enables come from the allocator's
+  credit and grant registers (for example
+  `u_alloc.g_output[5].g_pool[2].g_counter.has_credit_reg`), which are
+  clocked about 150 ps after the capturing gate's clock pin, through about a
+  nanosecond of logic. Extracted timing has not been read.
 * The logs of run 6's floorplan and tree stages were overwritten when make
   started those stages again and they were stopped; their reports were kept.
 * The `rtl` check failed on run 3's netlist, because synthesis widened each
