@@ -118,3 +118,22 @@ it dearer. The route stage is back at the router's own schedule.
 The padding did not lower the first pass's violations (34,842 against 31,392
 in run 6, with 14 threads against 12); the first pass's violations, not the
 schedule, set the routing time.
+
+Crops of run 7's database
+-------------------------
+
+After the run was stopped, three crops of run 7's tree-stage database (same
+window, 15,679 instances with taps and macros, 4 threads each, side by side)
+judged two more ideas on the first pass:
+
+====== ============================================== =========== ===========
+Crop   Change                                         First pass  Violations
+====== ============================================== =========== ===========
+H0     none (adjustments 0.5, 0.4, 0.2)               27.2 min    1,904
+H1     M2 adjustment 0.8 and M3 0.5 in global route   27.2 min    1,849
+H3     ``-min_access_points 6`` in the router         27.6 min    1,907
+====== ============================================== =========== ===========
+
+Neither moved the first pass by more than 3%. Five changes have now left the
+first pass's time and violations where they were (padding, sparser M5 straps,
+a higher M2 adjustment, more access points, and the schedule after it).
