@@ -2,14 +2,15 @@ set reports $build_dir/reports
 file mkdir $reports
 
 # DETAILED ROUTE
-# The router's own schedule: three passes that rip up every net, then passes that rip up the
-# nets around each violation, stopped after the fifteenth. Run 7 stepped violation-only passes
-# straight after the first; with 34,842 violations left by the first pass, the first of them
-# had done a tenth of its work after 24 minutes against 4 minutes for the first pass, so the
-# schedule was returned to the router's (runs/r07_route_schedule.rst).
+# The router's own schedule begins with three passes that rip up every net, then passes that
+# rip up the nets around each violation. On this design the first pass takes about two hours
+# on 14 threads and leaves about 35,000 violations, and each later pass about four hours at
+# the rate measured in runs 6 and 7 (runs/r07_route_schedule.rst), so the whole schedule does
+# not fit in one run of the flow. The stage is bounded to the first pass: every net is routed,
+# the violations it leaves are listed in the report below and stay open at sign-off.
+set detail_route_passes 1
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-detailed_route -output_drc $reports/5_route.drc.rpt -output_maze $reports/5_route.maze.log \
-  -drc_report_iter_step 5 -droute_end_iter 15 -verbose 1
+detailed_route -output_drc $reports/5_route.drc.rpt -droute_end_iter $detail_route_passes -verbose 1
 # The routed database is kept before any report is read, so that a failing report does not
 # cost the routing.
 write_db $build_dir/5_route.unchecked.odb

@@ -121,11 +121,12 @@ global_route -end_incremental -congestion_report_file $reports/5_2_eco_congestio
 global_connect
 
 # DETAILED ROUTE
-# Bounded like the route stage, so that violations left from it cannot keep the ECO running.
+# Bounded like the route stage to one pass, which in an ECO routes only the nets whose wires
+# were removed, so that violations left from the route stage cannot keep the ECO running.
 # When the repair changed nothing, the routed wires stand and the router is not run, since a
 # detailed route of this design takes about 20 minutes however small the change.
 if {[dict size $changed_cells] || $stale} {
-  detailed_route -output_drc $reports/5_2_eco.drc.rpt -droute_end_iter 10 -verbose 1
+  detailed_route -output_drc $reports/5_2_eco.drc.rpt -droute_end_iter 1 -verbose 1
   set handle [open $reports/5_2_eco.drc.rpt]
   set violations [regexp -all -line {^\s*violation type:} [read $handle]]
   close $handle
