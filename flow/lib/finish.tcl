@@ -12,6 +12,9 @@ foreach vt [concat $vt_list $repair_vt] {
     lappend fillers [regsub {_[A-Z]+$} $cell _$tag]
   }
 }
+# The placement padding only spaces the logic cells for pin access. Fill may take those
+# sites, and the placement check judges the layout without it.
+set_placement_padding -global -left 0 -right 0
 filler_placement $fillers
 check_placement -verbose
 
