@@ -126,7 +126,7 @@ global_connect
 # When the repair changed nothing, the routed wires stand and the router is not run, since a
 # detailed route of this design takes about 20 minutes however small the change.
 if {[dict size $changed_cells] || $stale} {
-  detailed_route -output_drc $reports/5_2_eco.drc.rpt -droute_end_iter 1 -verbose 1
+  detailed_route -output_drc $reports/5_2_eco.drc.rpt -droute_end_iter 0 -verbose 1
   set handle [open $reports/5_2_eco.drc.rpt]
   set violations [regexp -all -line {^\s*violation type:} [read $handle]]
   close $handle
