@@ -29,12 +29,25 @@ proc net_pins {} {
 set routed_state [placement_state]
 set routed_pins [net_pins]
 
+# ROUTE STATE
+# The repair needs the router to carry it. With violations left by the route stage, the
+# router's ECO pass also works on every one of them, which in run 8 covered a tenth of the
+# design in 19 minutes, so the repair is then left out and the routed database passes
+# through unchanged.
+set handle [open $reports/5_route.drc.rpt]
+set route_violations [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
+set repair [expr {$route_violations == 0}]
+puts "eco: $route_violations violations in the routed database, repair [expr {$repair ? "applied" : "left out"}]"
+
 # TIE CELLS
 # The routed database may still hold one tie cell for many loads. Each load gets a tie cell
 # of its own ahead of extraction, because the parasitics estimator refuses a netlist that
 # changed after it ran (EST-0104).
-foreach {cell port} $tie_cells {
-  repair_tie_fanout -separation 0.5 $cell/$port
+if {$repair} {
+  foreach {cell port} $tie_cells {
+    repair_tie_fanout -separation 0.5 $cell/$port
+  }
 }
 
 # EXTRACTED PARASITICS
@@ -48,91 +61,95 @@ dict for {corner tag} $corners {
 }
 report_stage 5_2_eco_before
 
-# REPAIR
-# The incremental global route keeps the layers and adjustments of the route stage
-# (flow/lib/route.tcl), so that rerouted nets follow the same plan.
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.4
-set_global_routing_layer_adjustment M4-M7 0.2
-global_route -start_incremental
-repair_design
+if {$repair} {
+  # REPAIR
+  # The incremental global route keeps the layers and adjustments of the route stage
+  # (flow/lib/route.tcl), so that rerouted nets follow the same plan.
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  set_global_routing_layer_adjustment M2 0.5
+  set_global_routing_layer_adjustment M3 0.4
+  set_global_routing_layer_adjustment M4-M7 0.2
+  global_route -start_incremental
+  repair_design
 
-allow_repair_vt
-repair_timing -setup -repair_tns 0 -max_iterations 200 -verbose
-repair_timing -setup -repair_tns 100 -max_iterations 300 -verbose
-bar_repair_vt
+  allow_repair_vt
+  repair_timing -setup -repair_tns 0 -max_iterations 200 -verbose
+  repair_timing -setup -repair_tns 100 -max_iterations 300 -verbose
+  bar_repair_vt
 
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 5
-set_dont_use $dont_use_cells
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  repair_timing -hold -hold_margin 5
+  set_dont_use $dont_use_cells
 
-# LEGALISATION
-# Only new and resized cells may move. Every other cell is locked while the placer runs,
-# so that the routed wires around them stay valid.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $routed_state $name]
-      && [lindex [dict get $routed_state $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# STALE WIRES
-# A net loses its wires when a pin was added or removed, or when a cell on it was resized
-# or moved. The router then routes it again from the incremental global route.
-set repaired_state [placement_state]
-set changed_cells {}
-dict for {name state} $repaired_state {
-  if {![dict exists $routed_state $name] || [dict get $routed_state $name] ne $state} {
-    dict set changed_cells $name 1
-  }
-}
-set stale 0
-foreach {name pins} [net_pins] {
-  set net [$block findNet $name]
-  if {[$net getWire] eq "NULL"} {
-    continue
-  }
-  set touched [expr {![dict exists $routed_pins $name] || [dict get $routed_pins $name] ne $pins}]
-  if {!$touched} {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
-        set touched 1
-        break
-      }
+  # LEGALISATION
+  # Only new and resized cells may move. Every other cell is locked while the placer runs,
+  # so that the routed wires around them stay valid.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $routed_state $name]
+        && [lindex [dict get $routed_state $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-  if {$touched} {
-    odb::dbWire_destroy [$net getWire]
-    incr stale
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-}
-puts "eco: [dict size $changed_cells] cells new, resized or moved, $stale nets to route again"
+  check_placement -verbose
 
-global_route -end_incremental -congestion_report_file $reports/5_2_eco_congestion.rpt
-global_connect
+  # STALE WIRES
+  # A net loses its wires when a pin was added or removed, or when a cell on it was resized
+  # or moved. The router then routes it again from the incremental global route.
+  set repaired_state [placement_state]
+  set changed_cells {}
+  dict for {name state} $repaired_state {
+    if {![dict exists $routed_state $name] || [dict get $routed_state $name] ne $state} {
+      dict set changed_cells $name 1
+    }
+  }
+  set stale 0
+  foreach {name pins} [net_pins] {
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL"} {
+      continue
+    }
+    set touched [expr {![dict exists $routed_pins $name] || [dict get $routed_pins $name] ne $pins}]
+    if {!$touched} {
+      foreach iterm [$net getITerms] {
+        if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+          set touched 1
+          break
+        }
+      }
+    }
+    if {$touched} {
+      odb::dbWire_destroy [$net getWire]
+      incr stale
+    }
+  }
+  puts "eco: [dict size $changed_cells] cells new, resized or moved, $stale nets to route again"
 
-# DETAILED ROUTE
-# Bounded like the route stage to one pass, which in an ECO routes only the nets whose wires
-# were removed, so that violations left from the route stage cannot keep the ECO running.
-# When the repair changed nothing, the routed wires stand and the router is not run, since a
-# detailed route of this design takes about 20 minutes however small the change.
-if {[dict size $changed_cells] || $stale} {
-  detailed_route -output_drc $reports/5_2_eco.drc.rpt -droute_end_iter 0 -verbose 1
-  set handle [open $reports/5_2_eco.drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
-  puts "eco: $violations DRC violations after detailed route"
+  global_route -end_incremental -congestion_report_file $reports/5_2_eco_congestion.rpt
+  global_connect
+
+  # DETAILED ROUTE
+  # Bounded like the route stage to one pass, which in an ECO routes only the nets whose wires
+  # were removed, so that violations left from the route stage cannot keep the ECO running.
+  # When the repair changed nothing, the routed wires stand and the router is not run.
+  if {[dict size $changed_cells] || $stale} {
+    detailed_route -output_drc $reports/5_2_eco.drc.rpt -droute_end_iter 0 -verbose 1
+    set handle [open $reports/5_2_eco.drc.rpt]
+    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+    puts "eco: $violations DRC violations after detailed route"
+  } else {
+    puts "eco: no cell or net changed, the routed wires stand"
+  }
 } else {
-  puts "eco: no cell or net changed, the routed wires stand"
+  set changed_cells {}
+  set stale 0
 }
 
 save_stage 5_2_eco
