@@ -28,7 +28,10 @@ Run  Commit   Stage        WNS (ps)   TNS (ns)  Hold (ps) Overflow DRC    Area (
 7    8dada2a  cts          -147.07    -45.07    -1.11     n/r      n/r    22,489      `r07_route_schedule`
 7    8dada2a  grt          -28.94     -0.185    +4.35     0        n/r    22,535      `r07_route_schedule`
 7    8dada2a  route        n/r        n/r       n/r       n/r      34,842 n/r         `r07_route_schedule` (stopped in the second pass)
+8    bb55c38  route        -24.48     -0.121    -6.04     n/r      34,842 22,535      `r08_first_gds` (first pass only; timing extracted in the ECO stage)
+8    cfd9bc9  finish       -24.48     -0.121    -6.04     n/r      n/r    22,535      `r08_first_gds` (ECO repair left out)
 ==== ======== ============ ========== ========= ========= ======== ====== =========== ===================
 
 n/r: not reached or not read in that run. The DRC figures of the route rows of
-runs 6 and 7 are the detailed router's own counts after its first pass.
+runs 6 to 8 are the detailed router's own counts after its first pass. Run 8's
+timing is the flow's own, on parasitics extracted from the routed database.
