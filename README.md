@@ -13,33 +13,39 @@ then taken to 850 MHz by a timing ECO on the routed database.
 ![Placed layout of run 4: macros in orange, cell density in blue](runs/place.png)
 
 The picture is made by `make picture-placed` (`scripts/layout_picture.py`)
-from the placed database. `make picture` renders the routed GDS instead
-(`scripts/routed_picture.py`), once a run has reached it.
+from the placed database. `make picture` renders the routed GDS
+(`scripts/routed_picture.py`, `runs/layout.png` from run 8), where the
+routing is too dense to show more than the macros and the power straps.
 
-The design is **not signed off**. The figures below come from the runs named
-in the table and are listed in `runs/runs.rst`. No whole `signoff` run has
-been made yet, so `signoff/pending` does not exist; the checks run so far on
-parts of the flow and what remains open are listed below.
+The design is **not signed off**. Run 8 (commit cfd9bc9) is the first to
+reach GDS: its detailed routing stops after the router's first pass, so the
+layout still holds the router's violations, and the whole `signoff` run on it
+ends with `SIGNOFF FAIL`: 23 checks pass, and `routing`, `drc`, `lvs`,
+`slack` and `electrical` fail. Each failing item now stands in
+`signoff/pending` with its figure and cause, and `runs/signoff.csv` holds the
+run's figures (`--record`). The project's own checks all pass on the final
+netlist and database. The figures below
+come from the runs named in the table and are listed in `runs/runs.rst`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup WNS / TNS at 820 MHz, SS | 0 / 0 | -28.94 ps / -0.185 ns at global route (estimated parasitics, built tree); -147.07 ps / -45.07 ns after the tree stage's one setup pass; sign-off timing not yet run | run 7 (8dada2a) |
+| Setup WNS / TNS at 820 MHz, SS | 0 / 0 | -24.48 ps / -0.121 ns (sign-off, func mode, extracted), 14 endpoints, all at clock gate enables | run 8 (cfd9bc9) |
 | Setup WNS / TNS at 850 MHz (ECO), SS | 0 / 0 | not run | |
-| Hold at SS and FF | clean | +4.35 ps at FF at global route (estimate); -1.11 ps at FF after the tree stage | run 7 (8dada2a) |
-| SLVT share of cells | at most 25% (20% held in the base) | 627 SLVT cells after the tree stage, about 0.6% | run 3 |
+| Hold at SS and FF | clean | -6.04 ps at FF, 13 endpoints at the macros' write data pins; clean at SS (sign-off) | run 8 (cfd9bc9) |
+| SLVT share of cells | at most 25% (20% held in the base) | 0.7% of the final netlist's cells (`slvt_share`) | run 8 (cfd9bc9) |
 | Header latency, input pin to output pin | at most 8 cycles | 6 | bench `test=latency` (cd8bd13) |
 | Output flits per cycle | 1.0 | 1.000 | bench `test=permutation` (cd8bd13) |
 | CPU port read interval (64-byte reads) | at most 4 cycles | 4.000 | bench `test=workload` (cd8bd13) |
 | Switch allocation | one cycle | one cycle by construction (allocator and grant loop registered once) | RTL |
 | Pass-through latency | exactly 2 cycles | 2, checked on every cycle of every run | bench (cd8bd13) |
-| Port registers from the mean clock arrival | within 58 ps | +52.1 ps (SS), +55.2 ps (FF), placement parasitics | run 3, tree stage |
-| Static IR drop per rail | at most 3% (2.8% planned) | not yet measured by sign-off | |
+| Port registers from the mean clock arrival | within 58 ps | -49.7 ps (SS), -28.7 ps (FF) for core_clk, -2.7 ps for reg_clk, extracted (`port_skew`) | run 8 (cfd9bc9) |
+| Static IR drop per rail | at most 3% (2.8% planned) | 1.15% on VDD, 1.75% on VSS (sign-off, fed over the M9 pins) | run 8 (cfd9bc9) |
 | Line and branch coverage | 90% | 99.7% and 99.7% | CI (bf3ca73) |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | CI (bf3ca73) |
-| Placed cells | about 50,000 (an estimate) | 85,325 standard cells placed, 99,986 after global route with the tree, hold and repair buffers (taps and macros not counted) | run 7 (8dada2a) |
-| Utilization at the floorplan | 46% | 46.3% | CI floorplan check (bf3ca73) |
+| Placed cells | about 50,000 (an estimate) | 85,325 standard cells placed, 99,986 after global route with the tree, hold and repair buffers (taps and macros not counted); 79,432 cells synthesized, within sign-off's ceiling of 100,000 | run 7 (8dada2a), run 8 |
+| Utilization at the floorplan | 46% | 46.55% (`check_floorplan` on run 8's database) | run 8 (cfd9bc9) |
 
 ## RTL freeze
 
@@ -76,16 +82,17 @@ project's sign-off; only its `SIGNOFF PASS` verdict signs the design off.
 |---|---|
 | `make test` | CI: `signoff --only lock,design,bench,coverage,mutants`, beside it the flow through global placement, then `signoff --early` on that database and the floorplan check |
 | `make signoff` | every stage to GDS, the whole `signoff` run, then the own checks, one result line each |
-| `make synth`, `floorplan`, `gplace`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | one flow stage each, into `build/umbrail_xbar/`: `grt` is global route with its repair, `route` detailed routing from it, `eco` the repair on extracted parasitics of the routed database, `finish` fill, netlist, GDS and SPEF |
+| `make synth`, `floorplan`, `gplace`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | one flow stage each, into `build/umbrail_xbar/`: `grt` is global route with its repair, `route` the detailed router's first pass from it, `eco` the repair on extracted parasitics of the routed database (left out while the route holds violations), `finish` fill, netlist, GDS and SPEF |
 | `make four-state`, `scan-shift`, `slvt-share`, `slvt-final`, `floorplan-check`, `port_skew` | the project's own checks |
 | `make model` | both Murphi models (outside CI, about 4 minutes) |
 | `make picture` | the layout picture in `runs/` |
 
 The test command is `make test` (`.ci/run` calls it). Each stage of the flow is
 redone when the content of its inputs changes. `THREADS` sets the thread count
-(4 by default); the route stages always run on 12 threads, so that their result
-repeats. CI took 25 minutes on a clean clone (commit ec15770, alone on the
-machine).
+(4 by default). Global route and the ECO always run on 12 threads and detailed
+route on 14, so that their results repeat (run 8's first detailed pass gave run
+7's count exactly). CI took 25 minutes on a clean clone (commit ec15770, alone on the
+machine) and 24 minutes for commit cfd9bc9 beside a sign-off run.
 
 ## Own checks
 
@@ -103,36 +110,35 @@ Each script was seen to fail once on a bad input.
 
 These are the items not met or not yet measured.
 
-* Routing, GDS and the whole `signoff` run are not finished. Run 7 reached
-  global route with no overflow, -28.94 ps of setup (TNS -0.185 ns) and
-  +4.35 ps of hold at FF (estimated parasitics,
-  `runs/r07_route_schedule.rst`). Its detailed routing on 14 threads took 2
-  hours 3 minutes for the first pass, which left 34,842 violations (mostly
-  M2 end-of-line keep-outs and rechecks at the pins); the next pass would
-  have taken about four hours, and the run was stopped. No timing above
-  comes from extracted parasitics, and the 850 MHz ECO revision does not
-  exist yet.
-* Detailed routing has not run to its end: its first pass takes about two
-  hours and its second, at the rate measured in runs 6 and 7, about four,
-  and a stopped router cannot be resumed, since its violation markers are
-  not kept in the database (`runs/r07_route_schedule.rst`). Cell padding, sparser M5 straps
-  and violation-only passes after the first did not shorten it; the first
-  pass's violations set the routing time.
-* The tree stage leaves setup misses on the clock gate enables of the input
-  buffers (run 7: -147.07 ps, TNS -45.07 ns after its one setup pass; global
-  route repair reached -28.94 ps). The enables come from the allocator's
-  credit and grant registers (for example
-  `u_alloc.g_output[5].g_pool[2].g_counter.has_credit_reg`), which are
-  clocked about 150 ps after the capturing gate's clock pin, through about a
-  nanosecond of logic. Extracted timing has not been read.
+* Detailed routing stops after the router's first pass, which takes 1 hour
+  52 minutes on 14 threads and leaves 34,842 violations, mostly M2
+  end-of-line keep-outs and rechecks at the pins (run 8,
+  `runs/r08_first_gds.rst`). They lie all over the core, in step with the
+  cell density, and stand in the GDS as the `drc` and `lvs` failures of the
+  sign-off run. The router's later passes took about four hours each at the
+  rate measured in runs 6 and 7, and a stopped router cannot be resumed,
+  since its violation markers are not kept in the database
+  (`runs/r07_route_schedule.rst`). Cell padding, sparser M5 straps, a higher
+  M2 adjustment, more access points and, on a crop, the clock tree's
+  non-default rules did not change the first pass's violations.
+* The ECO stage's repair is left out while the route holds violations,
+  because the router's ECO pass then works on all of them (run 8). Setup
+  misses by 24.48 ps at the input buffers' clock gate enables, which come
+  from the allocator's credit and grant registers (for example
+  `u_alloc.g_output[5].g_pool[2].g_counter.has_credit_reg`) through about a
+  nanosecond of logic, and hold misses by 6.04 ps at FF at the macros'
+  write data pins. The 850 MHz ECO revision does not exist yet.
+* On the extracted wires 168 pins reach up to 0.375 ns of slew at SS against
+  the 0.32 ns limit, mostly the clock gates' test enable (SE) pins, and one
+  cell drives 23.24 fF against 23.04 fF (`electrical`). Global route's
+  estimate showed none.
+* The ECO stage extracts its parasitics before it writes its database, and
+  extraction drops the router's patches, so no wire of run 8's database has
+  one (sign-off's `routing` note). Fifty M2 wires of the database are also
+  missing from the GDS (`lvs` and `drc`, item `gds/wires`); their cause has
+  not been traced.
 * The logs of run 6's floorplan and tree stages were overwritten when make
   started those stages again and they were stopped; their reports were kept.
-* The `rtl` check failed on run 3's netlist, because synthesis widened each
-  unpacked array into one word named after element 0 and folded flops that
-  only load a constant (`runs/r04_register_names.rst`). With the fixed
-  `flow/synth.tcl`, `rtl`, `equiv`, `size`, `structure` and `crossings`
-  pass on run 4's placed database. The timing, layout and deck checks need
-  the routed database and have not run.
 * Four mutants survive the bench, inside the 26-of-30 bar. Each changes only
   what the interface leaves open: the core-side handshake reset held off
   (the register-side reset still clears the request within two `reg_clk`
@@ -151,4 +157,3 @@ These are the items not met or not yet measured.
   set the size. `STT_ENTRIES` stays at 16, since 8 entries would remove about
   3,000 cells but limit a port to one read every 4 cycles only for round trips
   up to 32 cycles.
-* The static IR drop has not yet been measured on the sign-off workload.
