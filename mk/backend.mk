@@ -4,10 +4,8 @@
 BUILD_DIR ?= build/$(DESIGN)
 
 # The detailed router's result depends on its thread count, so the route stages always
-# run with the same number, whatever THREADS says. Run 4's first pass took 2 hours 7 minutes on
-# 8 threads and held 37.8 GB at its end, mostly the design's own shapes, so the router gets
-# 12 of the machine's 15 cores and the few GB more that its workers need. The setting is private
-# to those targets, so that stages remade on their way keep THREADS.
+# run with the same number, whatever THREADS says. The setting is private to those targets,
+# so that stages remade on their way keep THREADS.
 ROUTE_THREADS := 12
 # Detailed routing runs alone on the machine and gets 14 cores.
 DETAIL_ROUTE_THREADS := 14
@@ -27,7 +25,9 @@ SIGNATURE_5_1_grt = $(BUILD_DIR)/4_cts.odb $(FLOW_SCRIPTS) flow/lib/repair_vt.tc
 SETTINGS_5_1_grt = $(OPENROAD) -version && echo "threads $(ROUTE_THREADS)"
 SIGNATURE_5_route = $(BUILD_DIR)/5_1_grt.odb $(FLOW_SCRIPTS) flow/lib/repair_vt.tcl flow/lib/detail_route.tcl
 SETTINGS_5_route = $(OPENROAD) -version && echo "threads $(DETAIL_ROUTE_THREADS)"
-SIGNATURE_5_2_eco = $(BUILD_DIR)/5_route.odb $(FLOW_SCRIPTS) flow/lib/repair_vt.tcl flow/lib/eco.tcl
+SIGNATURE_5_route_rc = $(BUILD_DIR)/5_route.odb $(FLOW_SCRIPTS) flow/lib/repair_vt.tcl flow/lib/extract.tcl
+SETTINGS_5_route_rc = $(OPENROAD) -version
+SIGNATURE_5_2_eco = $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.spef $(FLOW_SCRIPTS) flow/lib/repair_vt.tcl flow/lib/eco.tcl flow/lib/eco_route.tcl
 SETTINGS_5_2_eco = $(SETTINGS_5_route)
 SIGNATURE_6_final = $(BUILD_DIR)/5_2_eco.odb $(FLOW_SCRIPTS) flow/lib/repair_vt.tcl flow/lib/finish.tcl \
   $(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
@@ -36,7 +36,8 @@ SETTINGS_6_final = $(OPENROAD) -version && klayout -v
 $(BUILD_DIR)/4_cts.sig: $(BUILD_DIR)/3_place.odb
 $(BUILD_DIR)/5_1_grt.sig: $(BUILD_DIR)/4_cts.odb
 $(BUILD_DIR)/5_route.sig: $(BUILD_DIR)/5_1_grt.odb
-$(BUILD_DIR)/5_2_eco.sig: $(BUILD_DIR)/5_route.odb
+$(BUILD_DIR)/5_route_rc.sig: $(BUILD_DIR)/5_route.odb
+$(BUILD_DIR)/5_2_eco.sig: $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.spef
 $(BUILD_DIR)/6_final.sig: $(BUILD_DIR)/5_2_eco.odb
 
 # STAGES
@@ -54,6 +55,9 @@ $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/5_1_grt.sig
 $(BUILD_DIR)/5_route.odb: private THREADS = $(DETAIL_ROUTE_THREADS)
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.sig
 	$(call openroad_stage,5_route,'set ::clock_tree_built 1' 'source flow/lib/repair_vt.tcl' 'load_stage 5_1_grt' 'source flow/lib/detail_route.tcl')
+
+$(BUILD_DIR)/5_route.spef: $(BUILD_DIR)/5_route_rc.sig
+	$(call openroad_stage,5_route_rc,'set ::clock_tree_built 1' 'source flow/lib/repair_vt.tcl' 'load_stage 5_route' 'set extract_stage 5_route' 'source flow/lib/extract.tcl')
 
 # The ECO stage repairs on the extracted wires of the routed database and routes again only
 # the nets that it touched.

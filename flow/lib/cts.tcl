@@ -65,9 +65,8 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
-# Setup repair takes about 2.5 s a move at this size, so it is bounded to one pass over the
-# worst paths. In run 6 a second pass over every failing endpoint took another 20 minutes for
-# 76 ps; global route repairs all failing endpoints again on routed estimates.
+# Setup repair is bounded to one pass over the worst paths, because each move is slow at this
+# size and global route repairs every failing endpoint again on routed estimates.
 allow_repair_vt
 repair_timing -setup -repair_tns 0 -max_iterations 200 -verbose
 bar_repair_vt

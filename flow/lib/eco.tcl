@@ -1,3 +1,4 @@
+source flow/lib/eco_route.tcl
 set reports $build_dir/reports
 file mkdir $reports
 set block [ord::get_db_block]
@@ -31,9 +32,8 @@ set routed_pins [net_pins]
 
 # ROUTE STATE
 # The repair needs the router to carry it. With violations left by the route stage, the
-# router's ECO pass also works on every one of them, which in run 8 covered a tenth of the
-# design in 19 minutes, so the repair is then left out and the routed database passes
-# through unchanged.
+# router's ECO pass also works on every one of them, so the repair is then left out and the
+# routed database passes through unchanged.
 set handle [open $reports/5_route.drc.rpt]
 set route_violations [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle
@@ -51,13 +51,10 @@ if {$repair} {
 }
 
 # EXTRACTED PARASITICS
-# Repair works on the routed wires, extracted once and read by each corner, so that the fast
-# corner keeps its own delays.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_2_eco.before.spef
+# Repair works on the routed wires, extracted in a session of their own (flow/lib/extract.tcl)
+# and read by each corner, so that the fast corner keeps its own delays.
 dict for {corner tag} $corners {
-  read_spef -corner $corner $build_dir/5_2_eco.before.spef
+  read_spef -corner $corner $build_dir/5_route.spef
 }
 report_stage 5_2_eco_before
 
@@ -135,11 +132,11 @@ if {$repair} {
   global_connect
 
   # DETAILED ROUTE
-  # Bounded like the route stage to one pass, which in an ECO routes only the nets whose wires
-  # were removed, so that violations left from the route stage cannot keep the ECO running.
-  # When the repair changed nothing, the routed wires stand and the router is not run.
+  # The repair runs only on a clean route, so the router's passes work on the nets whose wires
+  # were removed and stop once they are clean. When the repair changed nothing, the routed
+  # wires stand and the router is not run.
   if {[dict size $changed_cells] || $stale} {
-    detailed_route -output_drc $reports/5_2_eco.drc.rpt -droute_end_iter 0 -verbose 1
+    eco_detailed_route $reports/5_2_eco.drc.rpt 9
     set handle [open $reports/5_2_eco.drc.rpt]
     set violations [regexp -all -line {^\s*violation type:} [read $handle]]
     close $handle
@@ -156,10 +153,11 @@ save_stage 5_2_eco
 
 # TIMING AFTER THE ECO
 if {[dict size $changed_cells] || $stale} {
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build_dir/5_2_eco.spef
 } else {
-  file copy -force $build_dir/5_2_eco.before.spef $build_dir/5_2_eco.spef
+  file copy -force $build_dir/5_route.spef $build_dir/5_2_eco.spef
 }
 dict for {corner tag} $corners {
   read_spef -corner $corner $build_dir/5_2_eco.spef

@@ -5,12 +5,9 @@ file mkdir $reports
 
 # LAYERS
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-# Run 3 left M5 and M7 almost unused while M2 to M4 carried most of the demand, and detailed
-# routing then spent most of its time in the middle rows. M2 and M3 get less room, so that
-# global route lifts long nets to the upper layers. Run 6 tried 0.65, 0.5, 0.3 and 0.15: global
-# route took 29% of the demand off M2, but the first detailed pass took 2 hours 21 minutes on
-# 12 threads and left 31,392 violations, most of them M2 end-of-line keep-outs at the pins,
-# where run 4 with these values took 2 hours 7 minutes on 8 threads and left 23,107.
+# M2 and M3 get less room, so that global route lifts long nets to the upper layers. Higher
+# adjustments moved more demand off M2 but left the detailed router more end-of-line
+# violations at the pins.
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.4
 set_global_routing_layer_adjustment M4-M7 0.2
@@ -24,9 +21,7 @@ report_stage 5_1_grt_before_repair
 set_dont_use $dont_use_cells
 repair_design
 
-# One bounded pass over all failing endpoints. In run 6's tree stage the two passes took
-# about 45 minutes for 187 ps (-336 to -149 ps after the first), and what fails is the
-# clock gate enables of the input buffers, which repair alone does not close.
+# One bounded pass over all failing endpoints.
 allow_repair_vt
 repair_timing -setup -repair_tns 100 -max_iterations 100 -verbose
 bar_repair_vt

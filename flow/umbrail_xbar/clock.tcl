@@ -7,15 +7,19 @@ set_wire_rc -clock -layer M5
 set clock_buffer BUFx12_ASAP7_75t_L
 set root_buffer BUFx24_ASAP7_75t_L
 set macro_clock_buffer BUFx24_ASAP7_75t_L   ;# two macro clock pins of 25 fF each
+# The builder's own non-default rules are left off. It gives each gated subtree a rule of its
+# own (about 1,750 after the gate split), and on a 25 um crop of the routed design they cost the
+# detailed router two to three times the CPU time of the same crop without them.
 set cts_args [list \
   -buf_list $clock_buffer \
   -root_buf $clock_buffer \
   -sink_clustering_enable \
-  -repair_clock_nets]
+  -repair_clock_nets \
+  -apply_ndr none]
 
 # CLOCK GATE SPLIT
 # A gate that drives a whole buffer tree has its clock pin that tree's delay ahead of its
-# registers, and the allocation loop ends on the gate enables (240 ps short in the first tree).
+# registers, and the allocation loop ends on the gate enables.
 # Gates with more registers than clock_gate_sinks are copied, one copy for each group of nearby
 # registers, so that every gate drives its registers without buffers below it.
 set clock_gate_cell ICGx2_ASAP7_75t_L
