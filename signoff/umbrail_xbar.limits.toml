@@ -100,3 +100,11 @@ min = 1.0
 [[goal]]
 figure = "bench_max_header_latency_cycles"
 max = 8
+
+# OUTLINE
+# Fixed at RTL freeze: a 3:2 core at 46% starting utilization of the frozen
+# netlist's cells and macros at the floorplan (19,130 um2 in the first whole
+# run), with a 2.16 um margin from die to core on every side.
+[[goal]]
+figure = "die_area_um2"
+max = 43500
