@@ -1,0 +1,364 @@
+Umbrail-XBAR integration
+========================
+
+Umbrail-XBAR is placed in the chip as one hard block of 252.612 x 169.830 um.
+It is closed flat on ASAP7, with its signals routed on M1 to M7 and its supply
+brought in on M9. Its ports face the blocks that it joins: the CPU links on
+the north and south edges, the I/O port and the pass-through input on the west
+edge, and the uplink and the pass-through output on the east edge. Port
+behaviour is defined in ``doc/interface.rst``.
+
+The block is not signed off yet. The views below come from run 8's routed
+database, and everything that is still open in that database is listed under
+Open items.
+
+Views
+-----
+
+``make handoff`` writes the views of the routed design into
+``build/umbrail_xbar/handoff/`` (``HANDOFF_DIR``). It takes the database, GDS
+and netlist of the finish stage, or those named by ``HANDOFF_DB``,
+``HANDOFF_GDS`` and ``HANDOFF_NETLIST``. The views are built and never
+committed. The last step reads them back in a plain OpenSTA session
+(``scripts/handoff_check.tcl``) and the target fails if a view is missing or
+does not match the netlist.
+
+=========================== ===================================================
+File                        Contents
+=========================== ===================================================
+``umbrail_xbar.gds``        Layout, a copy of the finish stage's GDS
+``umbrail_xbar.lef``        Abstract from ``write_abstract_lef
+                            -bloat_occupied_layers``
+``umbrail_xbar.v``          Final netlist, without physical-only cells
+``umbrail_xbar.sdc``        Functional-mode constraints that stand alone
+``umbrail_xbar_SS.lib``     Timing model at the slow corner
+``umbrail_xbar_FF.lib``     Timing model at the fast corner
+``umbrail_xbar_SS.spef``    Parasitics of the routed block for the slow corner
+``umbrail_xbar_FF.spef``    Parasitics of the routed block for the fast corner
+=========================== ===================================================
+
+On run 8's database the target wrote a GDS of 153.5 MB, a LEF of 0.56 MB,
+a netlist of 15.6 MB, models of 2.8 MB and two SPEF files of 200.5 MB. It took
+between 11 and 15 minutes on two threads, and no session held more than 3.2 GB.
+
+Outline and pins
+----------------
+
+The LEF gives the block as ``CLASS BLOCK`` of 252.612 x 169.830 um with 3,370
+pins, the 3,368 signal ports and ``VDD`` and ``VSS``. Its obstructions cover
+the whole outline on M1 to M9 and on the threshold-voltage implant layers, so
+the chip routes nothing over the block and reaches it only at its pins. The
+abstract carries no antenna figures.
+
+Signal pins stand on the die edge, one pin per two tracks. North and south
+pins alternate between M5 and M7, west and east pins between M4 and M6. A pin
+on M4 or M5 is 0.024 um wide and 0.096 um deep, one on M6 or M7 0.032 um wide
+and 0.128 um deep. Every bus runs in bit order, west to east on the north and
+south edges and north to south on the west and east edges.
+
+The sides and positions below were listed from run 8's routed database by
+``scripts/pin_sides.tcl``. Positions are in um from the die's west edge for
+the north and south sides and from its south edge for the west and east sides.
+
+====== ===== ======== ==========================================================
+Side   Pins  Layers   Groups
+====== ===== ======== ==========================================================
+North  1,156 M5, M7   CPU0, control, CPU1
+South  1,060 M5, M7   CPU2, CPU3
+West   576   M4, M6   ``pt_in``, I/O port
+East   576   M4, M6   ``pt_out``, uplink
+====== ===== ======== ==========================================================
+
+================================== ====== ================= ====================
+Group                              Side   Span (um)         Order along the edge
+================================== ====== ================= ====================
+CPU0 (``cpu0_*``)                  North  33.852 to 101.584 ``req_in``,
+                                                            ``rsp_in``,
+                                                            ``req_out``,
+                                                            ``rsp_out``
+Control (``scan_*``, clocks,       North  120.204 to        see below
+resets, ``reg_*``)                        132.368
+CPU1 (``cpu1_*``)                  North  151.020 to        ``req_out``,
+                                          218.768           ``rsp_out``,
+                                                            ``req_in``,
+                                                            ``rsp_in``
+CPU2 (``cpu2_*``)                  South  33.852 to 101.584 as CPU0
+CPU3 (``cpu3_*``)                  South  151.020 to        as CPU1
+                                          218.768
+``pt_in[0:143]``                   West   167.148 to        bit 0 at the north
+                                          146.512           end
+I/O port (``io_*``)                West   105.516 to 64.208 ``io_in_*``, then
+                                                            ``io_out_*``
+``pt_in[144:287]``                 West   23.292 to 2.704   bit 144 at the north
+                                                            end
+``pt_out[0:143]``                  East   167.148 to        as ``pt_in``
+                                          146.512
+Uplink (``up_*``)                  East   105.516 to 64.208 as the I/O port
+``pt_out[144:287]``                East   23.292 to 2.704   as ``pt_in``
+================================== ====== ================= ====================
+
+Each CPU channel keeps its handshake with its data: ``valid`` first, then the
+data bits, then tag and err where the channel has them, and ``ready`` last. A
+link port runs ``valid``, ``vc``, ``flit``, ``tag``, ``err``, ``credit`` and
+``live`` for its input, then the same for its output. The control group runs
+west to east in this order: ``scan_in[0:7]``, ``scan_en``, ``core_rst_n``,
+``core_clk`` (121.500 um), ``reg_clk``, ``reg_rst_n``, ``reg_req``,
+``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata`` and
+``scan_out[0:7]``. Both pass-through buses keep each bit at the same height on
+the two edges, so the neighbour's bus can run straight across.
+
+Clocks
+------
+
+``core_clk`` times every port except ``reg_*``, ``scan_in[7]`` and
+``scan_out[7]``, which ``reg_clk`` times. The two clocks are asynchronous.
+Clocks are propagated in the hand-off SDC.
+
+============ ========================== ============ ============
+Clock        Period                     Setup        Hold
+                                        uncertainty  uncertainty
+============ ========================== ============ ============
+``core_clk`` 1,219.5 ps (820 MHz), or   36.6 ps      10 ps
+             1,176.5 ps (850 MHz)
+``reg_clk``  10,000 ps (100 MHz)        300 ps       10 ps
+============ ========================== ============ ============
+
+The SDC sets ``core_period`` to 1219.5 unless it is already set, so the
+850 MHz revision is timed by setting ``core_period`` to 1176.5 before the SDC
+is read. The uncertainty stays at 36.6 ps at 850 MHz. Derates are 5% early
+and late on cells and nets, and 10% on the register-file macro, which has only
+a typical view.
+
+Each clock has its own tree inside the block, rooted at its pin. The models
+give the insertion delay from the pin to the registers as clock tree path
+arcs. The mean arrival at the registers was measured in the same run with the
+SDC's driving cell on the clock pin and its derates, which the model arcs
+leave out, so it can lie above the longest tree path.
+
+============ ====== ================= ================= ===================
+Clock        Corner Tree path, min    Tree path, max    Mean arrival at the
+                    (rise)            (rise)            registers
+============ ====== ================= ================= ===================
+``core_clk`` SS     313.8 ps          412.3 ps          404.6 ps
+``core_clk`` FF     202.3 ps          272.7 ps          246.2 ps
+``reg_clk``  SS     80.0 ps           88.1 ps           99.3 ps
+``reg_clk``  FF     49.2 ps           55.7 ps           59.4 ps
+============ ====== ================= ================= ===================
+
+Port budgets
+------------
+
+A budget is the input or output delay that the block leaves to the chip, as a
+share of the period of the clock that times the port. The block's own part
+counts from the mean clock arrival at its registers. The hand-off SDC names
+that point as a reference pin, the clock pin of the register nearest the mean
+at both corners. In run 8 these were
+``g_cpu[0].u_port.u_table.entry_base[71]_reg/CLK`` for ``core_clk`` and
+``reg_rdata[27]_reg/CLK`` for ``reg_clk``. Every port has a minimum input and
+output delay of 0.
+
+=========================== ======= ============ ============ ============
+Ports                       Share   820 MHz      850 MHz      Load
+=========================== ======= ============ ============ ============
+``cpu*``                    40%     487.8 ps     470.6 ps     4 fF
+``io_*``                    45%     548.775 ps   529.425 ps   8 fF
+``up_*``, ``pt_*``          50%     609.75 ps    588.25 ps    15 fF
+``scan_en``,                50%     609.75 ps    588.25 ps    4 fF
+``scan_in[0:6]``,
+``scan_out[0:6]``
+``reg_*``, ``scan_in[7]``,  50%     5,000 ps     5,000 ps     4 fF
+``scan_out[7]``
+=========================== ======= ============ ============ ============
+
+Each output is loaded as the last column gives, and every input is driven by
+``BUFx4_ASAP7_75t_R``. Each core port has a register at the pin, and the
+worst port register stood 49.7 ps from the mean arrival in run 8 (``core_clk``
+at SS, ``make port_skew``), within the 58 ps that the tree is held to.
+
+The reset pins and the crossings between the clocks have no budget.
+``core_rst_n`` and ``reg_rst_n`` are bounded by one core period from the pin,
+without clock latency, and have no hold check. Paths from ``reg_clk`` to
+``core_clk`` and back take the same bound and no hold check, because the
+register handshake crosses through two-flop synchronisers and holds its
+address and data while it crosses.
+
+Resets
+------
+
+``core_rst_n`` and ``reg_rst_n`` are active low and asynchronous at the pin.
+Each is synchronised by two flops in its own domain, and ``reg_rst_n`` also
+into ``core_clk`` for the core half of the register port. The block therefore
+acts on a reset two edges after the pin. The pass-through is reset by neither.
+
+With F the first ``core_clk`` edge that samples ``core_rst_n`` low and R the
+first that samples it high again, a core reset alone shows at the ports as
+follows.
+
+================================================== =========== ================
+Ports                                              Low from    Low through
+================================================== =========== ================
+``cpuN_req_in_ready``, ``cpuN_rsp_in_ready``       F+3         R+3
+Valid outputs of the core ports, ``L_in_credit``   F+4         R+2
+``L_out_live``                                     F+4         high again by
+                                                               R+8 at the latest
+================================================== =========== ================
+
+A transfer at F+2 or earlier happens before the reset and is lost with it,
+and the first transfer after it can happen at R+4. Windows and STATUS return
+to zero, so traffic misses until software writes the windows again. The
+register port keeps running. An access that arrives during the core reset
+completes after it.
+
+A register reset alone drops ``reg_ack`` and abandons an access in flight. The
+host must hold ``reg_req`` low while ``reg_rst_n`` is low. Core traffic,
+windows, STATUS and the credits are not affected.
+
+Link credit start-up
+--------------------
+
+Both ends of the I/O and uplink links reset their transmitter credit counters
+to zero and take all their credits from the receiver's pulses. Each side shows
+its counter state on a live level.
+
+* ``L_out_live`` is high while our transmitter's counters are out of reset,
+  and ``L_in_live`` is the partner's level.
+* Once its own reset has ended and it samples ``L_in_live`` high, our
+  receiver returns its allotment on ``L_in_credit``, one pulse per VC per
+  cycle, 48 credits on VC 0 and 40 on each of VC 1 and VC 2. It starts no
+  later than 8 cycles after both conditions hold.
+* The partner must return its allotment on ``L_out_credit`` the same way, and
+  must not pulse a credit bit while ``L_out_live`` is low.
+* ``L_in_live`` may fall only while ``core_rst_n`` is low and must be low
+  before ``core_rst_n`` is released. The link partners and the CPU link
+  controllers are reset together with the core.
+
+A link therefore starts correctly whichever side leaves reset first.
+
+Pass-through
+------------
+
+The neighbour's 288-bit bus enters on ``pt_in`` at the west edge and leaves on
+``pt_out`` at the east edge two ``core_clk`` edges later. The two flop stages
+have no reset, enable or clock gate, so ``pt_out`` is unknown until two edges
+after power-up. The bus is split into two halves of 144 bits. Bits 0 to 143
+cross at the north end of the block over the north macro row, and bits 144 to
+287 at the south end over the south row, on M6. Stage 1 of each half stands in
+the west corner beside its pins and stage 2 in the east corner, so each port
+path is short against its 50% budget. The power grid leaves out one M6 strap
+in each band to free the tracks.
+
+Scan
+----
+
+All flops are scan flops (SDFH) on eight chains. ``scan_en`` high shifts them
+and is held low in functional mode, where the hand-off SDC sets it to 0 by
+case analysis. It also drives the test enable of every clock gate. Shift mode
+runs both clocks at 100 MHz, with 5,000 ps budgets on every data port
+(``constraints/umbrail_xbar_shift.sdc``). The chains of run 8 (its tree
+stage's chain file) are these.
+
+======= ============== =============== ============ ======
+Chain   Input          Output          Clock        Flops
+======= ============== =============== ============ ======
+0 to 5  ``scan_in[n]`` ``scan_out[n]`` ``core_clk`` 3,096 each
+6       ``scan_in[6]`` ``scan_out[6]`` ``core_clk`` 3,097
+7       ``scan_in[7]`` ``scan_out[7]`` ``reg_clk``  75
+======= ============== =============== ============ ======
+
+No chain mixes the two clocks. The chain order is fixed once the clock tree is
+built, leaf by leaf, and is written beside the databases as
+``4_cts.scan_chains.txt``. SDFH has only an inverted output, so the links
+between flops invert, and ``make scan-shift`` traces the parity of each chain.
+
+Power
+-----
+
+The block has one supply domain with ``VDD`` and ``VSS``. Its supply pins are
+the M9 straps of its grid. From the LEF, ``VDD`` has 22 straps and ``VSS``
+23, each 1.6 um wide and running north to south from y = 2.151 um to
+167.679 um, on a 10.8 um pitch with the two nets 3.2 um apart. The chip's grid
+connects to these straps.
+
+Inside, M1 and M2 rails join straps on M5 (5.4 um pitch), M6 (5.4 um), M7
+(10.8 um) and an M8 and M9 mesh (10.8 um), as ``flow/lib/pdn.tcl`` sets them.
+The macros' M4 supply pins join M5 straps over them. M8 and M9 carry power
+only.
+
+The specification's limit is 3% static drop per rail at 0.63 V, and the base
+revision was planned for 2.8% (``doc/plan.rst``, Power grid). Sign-off feeds
+the block at its M9 pins, with 1.5 mW for each of the 20 macros and the
+activity of the bench's ``workload`` run. In run 8 it measured 1.15% on
+``VDD`` and 1.75% on ``VSS``. That is the block's own drop from its pins, and
+the chip's grid up to the pins comes on top.
+
+Timing views and corners
+------------------------
+
+=================== ============= ================== =========================
+Corner              Conditions    Cell Liberty       Register-file macro
+=================== ============= ================== =========================
+SS (``slow``)       0.63 V, 100 C RVT, LVT and SLVT  typical view, 0.7 V, 25 C
+FF (``fast``)       0.77 V, 0 C   RVT, LVT and SLVT  typical view, 0.7 V, 25 C
+=================== ============= ================== =========================
+
+These are the corners and libraries of ``flow/umbrail_xbar/setup.tcl``. The
+kit has one set of extraction rules, so one extraction of the routed database
+serves both corners, as in the finish stage, and the two SPEF files are the
+same.
+
+Each model is written by ``write_timing_model`` in an OpenROAD session that
+loads only its own corner, because with both corners loaded the fast model
+would take the slow clock-to-output. The model SDC is the hand-off SDC
+without its driving cells, since ``write_timing_model`` adds an input's
+driving cell to every arc from it, the clock pins included. Input and output
+delays and derates are not part of a model. We checked on a two-flop netlist
+that ``write_timing_model`` gives the same model with and without
+``set_timing_derate``, so the chip's timing must apply its own derates to the
+block's arcs. The models give ``VDD`` and ``VSS`` as supply pins (pg_pin) with
+a voltage map, as the kit's libraries do.
+
+The check step read both models back and compared their arcs. Means are of the
+first table entry of each arc.
+
+================================ ====== =========== ===========
+Arcs                             Count  SS          FF
+================================ ====== =========== ===========
+Clock to output (rising edge)    1,661  548.58 ps   320.08 ps
+Setup of inputs                  1,701  -149.01 ps  -128.24 ps
+Hold of inputs                   1,698  214.78 ps   161.39 ps
+================================ ====== =========== ===========
+
+The sessions that wrote the models timed the block itself with the model SDC.
+Its worst setup slack was -24.34 ps at SS and its worst hold slack -6.04 ps at
+FF, which the models carry (see Open items).
+
+Open items
+----------
+
+The block is not signed off. Run 8's ``signoff`` run ended in ``SIGNOFF FAIL``
+and every failure stands in ``signoff/pending``. The hand-off views of that
+database carry these items.
+
+* Detailed routing stops after the router's first pass, which left 34,842
+  violations. They stand in the GDS as 2,394 shorts (``lvs``) and as the
+  ``drc`` failures, mostly V1 enclosures by M2 (20,515).
+* Fifty M2 wires of the database are missing from the GDS, and their cause
+  has not been traced. The ECO stage also extracts before it writes its
+  database, and extraction drops the router's patches, so no wire of the
+  database has one.
+* Setup misses by 24.48 ps at SS at the input buffers' clock gate enables
+  (14 endpoints, TNS -0.121 ns). Hold misses by 6.04 ps at FF at 13 write data
+  pins of the macros, whose typical-only view makes that figure an estimate.
+* 168 pins reach up to 0.375 ns of slew at SS against 0.32 ns, and one cell
+  drives 23.24 fF against 23.04 fF.
+* The ECO stage leaves its repair out while the route holds violations, so
+  the 850 MHz revision does not exist yet. The 850 MHz budgets above follow
+  from the SDC and have not been timed on a routed database.
+
+These items concern the views themselves.
+
+* Only the functional mode is handed off. The shift-mode SDC still sources
+  the sign-off tool's helper and has no stand-alone copy.
+* The LEF abstract carries no antenna figures, so nets that cross the block's
+  edge are not judged for antennas at the chip.
+* The chain order file is not part of the hand-off.
