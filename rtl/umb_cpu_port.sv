@@ -559,8 +559,16 @@ module umb_cpu_port
   end
 
 `ifndef SYNTHESIS
+  bit reset_seen = 1'b0;                // checks start after the first reset
+
   always @(posedge clk) begin
-    if (!rst && alloc_valid) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && !rst && alloc_valid) begin
       assert (stt_free_any && slots_enough[2'(read_slots - 3'd1)])
       else $error("umb_cpu_port %0d: read granted without an entry or line slots", PORT);
     end

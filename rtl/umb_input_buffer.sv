@@ -434,8 +434,16 @@ module umb_input_buffer
 
     // The route stage fills the same sideband, so a bypassed flit must agree.
 `ifndef SYNTHESIS
+    bit reset_seen = 1'b0;              // checks start after the first reset
+
     always @(posedge clk) begin
-      if (!rst && bypass[v]) begin
+      if (rst) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
+    always @(posedge clk) begin
+      if (reset_seen && !rst && bypass[v]) begin
         assert (arrival_flit.dest == wr_flit.dest && arrival_flit.vc == wr_flit.vc
                 && arrival_flit.head == wr_flit.head && arrival_flit.tail == wr_flit.tail
                 && arrival_flit.tag == wr_flit.tag)
@@ -483,8 +491,16 @@ module umb_input_buffer
 
   // CHECKS
 `ifndef SYNTHESIS
+  bit reset_seen = 1'b0;                // checks start after the first reset
+
   always @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && !rst) begin
       assert ((grant & (grant - 3'd1)) == '0)
       else $error("umb_input_buffer %0d: more than one grant", PORT);
       assert ((grant & ~head_full) == '0)

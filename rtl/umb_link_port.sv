@@ -206,6 +206,14 @@ module umb_link_port
   // Credits given minus flits taken, per VC and direction, must stay within
   // the allotment and never go below zero.
 `ifndef SYNTHESIS
+  bit reset_seen = 1'b0;                // checks start after the first reset
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   int receive_balance [VCS];
   int send_balance [VCS];
 
@@ -216,7 +224,7 @@ module umb_link_port
         send_balance[v] <= 0;
       end
     end
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       for (int v = 0; v < VCS; v++) begin
         receive_balance[v] <= receive_balance[v] + int'(link_in_credit[v]) - int'(link_in_valid && link_in_vc == 2'(v));
         send_balance[v] <= send_balance[v] + int'(credit_return[v]) - int'(link_out_valid && link_out_vc == 2'(v));
