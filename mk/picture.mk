@@ -1,8 +1,8 @@
-# Layout picture committed under runs/, made from the routed GDS
+# Routed layout picture committed under runs/: macros, supply straps and the wire density of
+# the lower and upper routing layers
 .PHONY: picture
 picture: build/$(DESIGN)/6_final.gds
-	PICTURE_GDS=$< PICTURE_LYP=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp PICTURE_PNG=runs/layout.png \
-	  QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/routed_picture.py
+	PICTURE_DB=build/$(DESIGN)/6_final.odb PICTURE_PNG=runs/layout.png openroad -python -exit scripts/routed_picture.py
 
 # Cell density of the placed database (runs/place.png)
 .PHONY: picture-placed
