@@ -395,6 +395,10 @@ The register port uses a 4-phase handshake on ``reg_clk``.
 4. The block drops ``reg_ack``. The host may start the next access once it
    samples ``reg_ack`` low.
 
+``reg_rdata`` is significant only as step 2 states. Its value at other times,
+for example after a register reset and before the first read, is not
+specified.
+
 While both domains are out of reset, ``reg_ack`` rises within 10 ``reg_clk``
 cycles of ``reg_req`` rising, and falls within 10 cycles of ``reg_req``
 falling. Accesses to all addresses are acknowledged.
@@ -597,6 +601,9 @@ Register reset alone
 * The host must hold ``reg_req`` low while ``reg_rst_n`` is low. An access
   that starts in the first ``reg_clk`` cycle after ``reg_rst_n`` rises is
   performed once the port's own reset has ended.
+* Whether an abandoned write that the core side had not taken is performed
+  is not specified. This includes a write that waits for the end of a core
+  reset when the register reset starts.
 * Core traffic, windows, STATUS and the credits are not affected.
 
 Pass-through
@@ -621,7 +628,11 @@ Run                 What it checks
                     port), the goal being 4.0 or less
 ``permutation``     Outputs first stalled so that all VCs back up into the
                     SRAM, then released. Prints ``FIGURE output_flits_per_cycle``
-                    (lowest output), the goal being 1.0
+                    (lowest output), the goal being 1.0. Then each link
+                    writes on VC 1 and VC 2 to a ``req_out`` of its own, and
+                    every packet whose flits had all entered 8 cycles before
+                    its header left must leave at one flit per cycle. Prints
+                    ``FIGURE mixed_vc_flits_per_cycle``
 ``latency``         All input-output pairs uncontended. Prints
                     ``FIGURE header_latency_cycles``
 ``core_reset``      Core reset alone in mid-traffic, a register access across
@@ -639,8 +650,10 @@ Run                 What it checks
                     each write
 ``four_readers``    Four CPU ports reading at once with the mix above
 ``req_out_stall``   ``req_out_ready`` held low while responses to that CPU
-                    flow, err on a middle flit bypassed and buffered
+                    flow, err on a middle flit bypassed and buffered, and
+                    ``req_in`` and ``rsp_in`` of each CPU port offered in
+                    every cycle, ``rsp_in`` taking at least every second flit
 =================== ==========================================================
 
-Only the runs named above print the three figures, so that the smallest and
+Only the runs named above print these figures, so that the smallest and
 largest figure over all runs are the ones that the goals judge.

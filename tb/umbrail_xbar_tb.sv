@@ -172,6 +172,143 @@ module umbrail_xbar_tb;
       fail("a live level is still low 8 edges after core reset");
   end
 
+  // CPU INPUT COUNTS
+  int req_in_flits[CPU_PORTS];
+  int rsp_in_flits[CPU_PORTS];
+  int both_offered[CPU_PORTS];
+  logic [CPU_PORTS-1:0] req_in_offer;
+  logic [CPU_PORTS-1:0] req_in_take;
+  logic [CPU_PORTS-1:0] rsp_in_offer;
+  logic [CPU_PORTS-1:0] rsp_in_take;
+
+  assign req_in_offer = {cpu3_req_in_valid, cpu2_req_in_valid, cpu1_req_in_valid, cpu0_req_in_valid};
+  assign req_in_take = req_in_offer & {cpu3_req_in_ready, cpu2_req_in_ready, cpu1_req_in_ready, cpu0_req_in_ready};
+  assign rsp_in_offer = {cpu3_rsp_in_valid, cpu2_rsp_in_valid, cpu1_rsp_in_valid, cpu0_rsp_in_valid};
+  assign rsp_in_take = rsp_in_offer & {cpu3_rsp_in_ready, cpu2_rsp_in_ready, cpu1_rsp_in_ready, cpu0_rsp_in_ready};
+
+  always @(posedge core_clk)
+    if (measure_on)
+      for (int p = 0; p < CPU_PORTS; p++) begin
+        req_in_flits[p] += int'(req_in_take[p]);
+        rsp_in_flits[p] += int'(rsp_in_take[p]);
+        both_offered[p] += int'(req_in_offer[p] && rsp_in_offer[p]);
+      end
+
+  // PACKET TIMING
+  // Request packets of each link are numbered per VC in their order at the link input, which they
+  // keep up to the req_out of timed_home.
+  localparam int TIMED_DEPTH = 1024;
+
+  bit packet_timing_on;
+  bit packet_counting_on;
+  int timed_home[2];
+  int entering_count[2][VCS];
+  int entering_left[2][VCS];
+  int packet_last_edge[2][VCS][TIMED_DEPTH];
+  int leaving_count[2][VCS];
+  int leaving_left[CPU_PORTS];
+  int leaving_flits[CPU_PORTS];
+  int leaving_vc[CPU_PORTS];
+  int leaving_index[CPU_PORTS];
+  int leaving_header_edge[CPU_PORTS];
+  bit leaving_refused[CPU_PORTS];           // ready was low while the packet was under way
+  logic [CPU_PORTS-1:0] req_out_offer;
+  logic [CPU_PORTS-1:0] req_out_accept;
+  logic [127:0] req_out_flit[CPU_PORTS];
+
+  assign req_out_offer = {cpu3_req_out_valid, cpu2_req_out_valid, cpu1_req_out_valid, cpu0_req_out_valid};
+  assign req_out_accept = {cpu3_req_out_ready, cpu2_req_out_ready, cpu1_req_out_ready, cpu0_req_out_ready};
+  assign req_out_flit = '{cpu0_req_out_data, cpu1_req_out_data, cpu2_req_out_data, cpu3_req_out_data};
+  int timed_packets[2];
+  int timed_flits[2];
+  int timed_cycles[2];
+  int gapped_packets[2];
+
+  function automatic void start_packet_timing();
+    for (int l = 0; l < 2; l++) begin
+      for (int v = 0; v < VCS; v++) begin
+        entering_count[l][v] = 0;
+        entering_left[l][v] = 0;
+        leaving_count[l][v] = 0;
+      end
+      timed_packets[l] = 0;
+      timed_flits[l] = 0;
+      timed_cycles[l] = 0;
+      gapped_packets[l] = 0;
+    end
+    for (int p = 0; p < CPU_PORTS; p++)
+      leaving_left[p] = 0;
+    packet_timing_on = 1'b1;
+  endfunction
+
+  function automatic void packet_entering(input int link, input int vc, input logic [127:0] flit);
+    header_t header;
+    int index;
+    if (vc == 0)
+      return;
+    index = entering_count[link][vc] % TIMED_DEPTH;
+    if (entering_left[link][vc] == 0) begin
+      header = flit;
+      entering_left[link][vc] = header.command == CMD_READ ? 0 : int'(data_flits(header.length));
+    end else begin
+      entering_left[link][vc]--;
+    end
+    if (entering_left[link][vc] == 0) begin
+      packet_last_edge[link][vc][index] = cycle;
+      entering_count[link][vc]++;
+    end else begin
+      packet_last_edge[link][vc][index] = -1;
+    end
+  endfunction
+
+  function automatic void packet_leaving(input int link, input int home, input logic [127:0] flit);
+    header_t header;
+    int vc;
+    if (leaving_left[home] == 0) begin
+      header = flit;
+      vc = int'(header.route_vc);
+      if (vc != 1 && vc != 2) begin
+        fail($sformatf("req_out of CPU%0d sent a header on VC %0d", home, vc));
+        return;
+      end
+      leaving_vc[home] = vc;
+      leaving_index[home] = leaving_count[link][vc] % TIMED_DEPTH;
+      leaving_count[link][vc]++;
+      leaving_flits[home] = 1 + (header.command == CMD_READ ? 0 : int'(data_flits(header.length)));
+      leaving_left[home] = leaving_flits[home];
+      leaving_header_edge[home] = cycle;
+      leaving_refused[home] = 1'b0;
+    end
+    leaving_left[home]--;
+    if (leaving_left[home] == 0 && packet_counting_on && !leaving_refused[home]
+        && packet_last_edge[link][leaving_vc[home]][leaving_index[home]] + LATENCY_LIMIT
+           <= leaving_header_edge[home]) begin
+      int cycles;
+      cycles = cycle - leaving_header_edge[home] + 1;
+      timed_packets[link]++;
+      timed_flits[link] += leaving_flits[home];
+      timed_cycles[link] += cycles;
+      if (cycles > leaving_flits[home])
+        gapped_packets[link]++;
+    end
+  endfunction
+
+  always @(posedge core_clk)
+    if (packet_timing_on) begin
+      if (io_in_valid)
+        packet_entering(0, int'(io_in_vc), io_in_flit);
+      if (up_in_valid)
+        packet_entering(1, int'(up_in_vc), up_in_flit);
+      for (int l = 0; l < 2; l++) begin
+        int home;
+        home = timed_home[l];
+        if (!req_out_accept[home])
+          leaving_refused[home] = 1'b1;
+        if (req_out_offer[home] && req_out_accept[home])
+          packet_leaving(l, home, req_out_flit[home]);
+      end
+    end
+
   // PASS-THROUGH
   logic [287:0] pass_history[4];
   int pass_edges;
@@ -935,6 +1072,51 @@ module umbrail_xbar_tb;
     $display("FIGURE output_flits_per_cycle %0.3f", lowest);
     if (lowest < 1.0)
       fail($sformatf("an output carried %0.3f flits per cycle from backed-up inputs, not one", lowest));
+    link_vc_mix();
+  endtask
+
+  // Each link writes into a CPU output of its own on VC 1 and VC 2, interleaved flit by flit on the
+  // wire. req_out does not interleave packets, so at a packet end the other VC, which may hold only
+  // its header in the head queue, must follow without a gap.
+  task automatic link_vc_mix();
+    int homes[2];
+    real lowest;
+    homes = '{2, 0};
+    clear_traffic();
+    for (int l = 0; l < 2; l++) begin
+      map_window(PORT_IO + l, 1, homes[l], 1'b0, 2);
+      add_traffic(PORT_IO + l, region(homes[l], PORT_IO + l, 2), 256, 3, 0, LENGTH_LONG);
+      timed_home[l] = homes[l];
+    end
+    start_packet_timing();
+    packet_counting_on = 1'b1;
+    start_traffic();
+    run_cycles(2000);
+    packet_counting_on = 1'b0;
+    stop_traffic();
+    wait_idle();
+    packet_timing_on = 1'b0;
+    check_credits_at_rest();
+
+    // A packet counts once all its flits were at the link input LATENCY_LIMIT edges before its
+    // header left. The input then supplies it and ready is high, so the Throughput rule gives one
+    // flit per cycle from header to last flit.
+    lowest = 1.0e6;
+    for (int l = 0; l < 2; l++) begin
+      real rate;
+      rate = timed_cycles[l] > 0 ? real'(timed_flits[l]) / real'(timed_cycles[l]) : 0.0;
+      $display("output %0d from port %0d: %0d complete packets, %0d flits in %0d cycles (%0.4f per cycle), %0d with a gap",
+               homes[l], PORT_IO + l, timed_packets[l], timed_flits[l], timed_cycles[l], rate, gapped_packets[l]);
+      if (timed_packets[l] < 20)
+        fail($sformatf("only %0d packets from port %0d were complete in the block before they left", timed_packets[l],
+                       PORT_IO + l));
+      if (rate < lowest)
+        lowest = rate;
+    end
+    $display("FIGURE mixed_vc_flits_per_cycle %0.4f", lowest);
+    if (lowest < 1.0)
+      fail($sformatf("a req_out fed by one link on VC 1 and 2 carried %0.4f flits per cycle within complete packets",
+                     lowest));
   endtask
 
   // LATENCY
@@ -1572,7 +1754,52 @@ module umbrail_xbar_tb;
 
     test_reorder_cases();
     test_stt_entries();
+    shared_write_port();
     check_credits_at_rest();
+  endtask
+
+  // Each CPU port streams writes on req_in while it answers reads of a link on rsp_in. Two ports
+  // run at a time, so that each link output carries the responses of one home.
+  task automatic shared_write_port();
+    int writers[2][2];
+    int targets[2][2];
+    writers = '{'{0, 1}, '{2, 3}};
+    targets = '{'{2, 3}, '{0, 1}};
+    for (int round = 0; round < 2; round++) begin
+      clear_traffic();
+      for (int l = 0; l < 2; l++) begin
+        int p;
+        p = writers[round][l];
+        map_window(p, 2, targets[round][l], 1'b1, 9);
+        add_traffic(p, region(targets[round][l], p, 9), 256, 1, 0, LENGTH_LONG);
+        map_window(PORT_IO + l, 2, p, 1'b0, 9 + round);
+        add_traffic(PORT_IO + l, region(p, PORT_IO + l, 9 + round), 256, 3, 100, LENGTH_LONG);
+      end
+      start_traffic();
+      run_cycles(200);
+      for (int p = 0; p < CPU_PORTS; p++) begin
+        req_in_flits[p] = 0;
+        rsp_in_flits[p] = 0;
+        both_offered[p] = 0;
+      end
+      measure_on = 1'b1;
+      run_cycles(500);
+      measure_on = 1'b0;
+      stop_traffic();
+
+      // req_in and rsp_in share the buffer's write port by round robin, so while both offer a flit
+      // in every cycle, rsp_in takes at least every second flit.
+      for (int l = 0; l < 2; l++) begin
+        int p;
+        p = writers[round][l];
+        $display("CPU%0d: req_in %0d and rsp_in %0d flits in 500 cycles, both offered in %0d", p, req_in_flits[p],
+                 rsp_in_flits[p], both_offered[p]);
+        if (rsp_in_flits[p] + 1 < req_in_flits[p])
+          fail($sformatf("CPU%0d took %0d flits at req_in and only %0d at rsp_in while both were offered", p,
+                         req_in_flits[p], rsp_in_flits[p]));
+      end
+      wait_idle();
+    end
   endtask
 
   // Every STT entry of every CPU port holds a read whose flits wait in the reorder buffer, so
