@@ -74,11 +74,11 @@ set stale [destroy_stale_wires $start_pins $changed]
 puts "eco: [dict size $changed] cells new, resized or moved, $stale nets to route again"
 global_route -end_incremental -congestion_report_file $reports/$stage.congestion.rpt
 
-# The detailed route is bounded like the route stage to its first pass, which in an ECO routes
-# the nets whose wires were removed. eco_detail_route 0 leaves it out, for a start database
-# whose route still holds violations, and the round is then timed on global-route parasitics.
+# The router's passes work on the nets whose wires were removed and stop once they are clean.
+# eco_detail_route 0 leaves the route out, for a start database whose route still holds
+# violations, and the round is then timed on global-route parasitics.
 if {$eco_detail_route} {
-  eco_detailed_route $reports/$stage.drc.rpt 0
+  eco_detailed_route $reports/$stage.drc.rpt 9 $changed
   puts "eco: [route_violations $reports/$stage.drc.rpt] DRC violations after detailed route"
 }
 eco_fill

@@ -40,16 +40,6 @@ close $handle
 set repair [expr {$route_violations == 0}]
 puts "eco: $route_violations violations in the routed database, repair [expr {$repair ? "applied" : "left out"}]"
 
-# TIE CELLS
-# The routed database may still hold one tie cell for many loads. Each load gets a tie cell
-# of its own ahead of extraction, because the parasitics estimator refuses a netlist that
-# changed after it ran (EST-0104).
-if {$repair} {
-  foreach {cell port} $tie_cells {
-    repair_tie_fanout -separation 0.5 $cell/$port
-  }
-}
-
 # EXTRACTED PARASITICS
 # Repair works on the routed wires, extracted in a session of their own (flow/lib/extract.tcl)
 # and read by each corner, so that the fast corner keeps its own delays.
@@ -67,7 +57,12 @@ if {$repair} {
   set_global_routing_layer_adjustment M3 0.4
   set_global_routing_layer_adjustment M4-M7 0.2
   global_route -start_incremental
+
+  # The scan enable is held by case analysis, which would hide its nets from the design
+  # rules, so the case is lifted for repair_design as in the tree stage.
+  unset_case_analysis [get_ports scan_en]
   repair_design
+  set_case_analysis 0 [get_ports scan_en]
 
   allow_repair_vt
   repair_timing -setup -repair_tns 0 -max_iterations 200 -verbose
@@ -136,7 +131,7 @@ if {$repair} {
   # were removed and stop once they are clean. When the repair changed nothing, the routed
   # wires stand and the router is not run.
   if {[dict size $changed_cells] || $stale} {
-    eco_detailed_route $reports/5_2_eco.drc.rpt 9
+    eco_detailed_route $reports/5_2_eco.drc.rpt 9 $changed_cells
     set handle [open $reports/5_2_eco.drc.rpt]
     set violations [regexp -all -line {^\s*violation type:} [read $handle]]
     close $handle
