@@ -30,8 +30,12 @@ Run  Commit   Stage        WNS (ps)   TNS (ns)  Hold (ps) Overflow DRC    Area (
 7    8dada2a  route        n/r        n/r       n/r       n/r      34,842 n/r         `r07_route_schedule` (stopped in the second pass)
 8    bb55c38  route        -24.48     -0.121    -6.04     n/r      34,842 22,535      `r08_first_gds` (first pass only; timing extracted in the ECO stage)
 8    cfd9bc9  finish       -24.48     -0.121    -6.04     n/r      n/r    22,535      `r08_first_gds` (ECO repair left out)
+9    6ee6f6a  cts          -147.07    -45.07    -1.11     n/r      n/r    22,489      `r09_router_cost` (tree without NDRs)
+9    6ee6f6a  grt          -23.85     -0.119    +4.13     0        n/r    22,535      `r09_router_cost`
+9    6ee6f6a  route        -25.11     -0.161    -1.46     n/r      0      22,535      `r09_router_cost` (converged in 7 passes, 1 h 5 min)
 ==== ======== ============ ========== ========= ========= ======== ====== =========== ===================
 
 n/r: not reached or not read in that run. The DRC figures of the route rows of
-runs 6 to 8 are the detailed router's own counts after its first pass. Run 8's
-timing is the flow's own, on parasitics extracted from the routed database.
+runs 6 to 8 are the detailed router's own counts after its first pass, and run
+9's its count at the end of its schedule. The timing of run 8 and of run 9's
+route row is the flow's own, on parasitics extracted from the routed database.

@@ -10,41 +10,46 @@ a reorder buffer. A 288-bit bus of the neighbouring block crosses the block
 through two flop stages. The block is closed flat on ASAP7 at 820 MHz and is
 then taken to 850 MHz by a timing ECO on the routed database.
 
-![Placed layout of run 4: macros in orange, cell density in blue](runs/place.png)
+![Routed layout of run 9: macros in orange, supply straps in grey, signal wire on M2 to M4 in blue and on M5 to M7 in green](runs/layout.png)
 
-The picture is made by `make picture-placed` (`scripts/layout_picture.py`)
-from the placed database. `make picture` renders the routed GDS
-(`scripts/routed_picture.py`, `runs/layout.png` from run 8), where the
-routing is too dense to show more than the macros and the power straps.
+The picture is made by `make picture` (`scripts/routed_picture.py`) from the
+routed database of run 9 (commit 6ee6f6a), before the ECO stage.
+`make picture-placed` draws the cell density of the placed database
+(`runs/place.png`).
 
-The design is **not signed off**. Run 8 (commit cfd9bc9) is the first to
-reach GDS: its detailed routing stops after the router's first pass, so the
-layout still holds the router's violations, and the whole `signoff` run on it
-ends with `SIGNOFF FAIL`: 23 checks pass, and `routing`, `drc`, `lvs`,
-`slack` and `electrical` fail. Each failing item now stands in
-`signoff/pending` with its figure and cause, and `runs/signoff.csv` holds the
-run's figures (`--record`). The project's own checks all pass on the final
-netlist and database. The figures below
-come from the runs named in the table and are listed in `runs/runs.rst`.
+The design is **not signed off**. Run 9 (commit 6ee6f6a) is the first whole
+route without violations: the detailed router converged in seven passes,
+1 hour 5 minutes on 14 threads and 20 GB, after the clock tree lost its
+non-default rules (`runs/r09_router_cost.rst`). The ECO stage's repair then
+closed setup and hold on the extracted route (+0.21 ps, +5.0 ps in its own
+view) with 30 resized cells and 240 buffers, but its detailed route stopped
+twice on DRT-1231 and fell back to routing every net again, which had not
+converged when this was written. Run 8 (commit cfd9bc9) is still the last
+whole `signoff` run: `SIGNOFF FAIL`, with `routing`, `drc`, `lvs`, `slack`
+and `electrical` failing on its first-pass route. Each open item stands in
+`signoff/pending` with its figure and cause. The figures below come from the
+runs named in the table and are listed in `runs/runs.rst`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup WNS / TNS at 820 MHz, SS | 0 / 0 | -24.48 ps / -0.121 ns (sign-off, func mode, extracted), 14 endpoints, all at clock gate enables | run 8 (cfd9bc9) |
-| Setup WNS / TNS at 850 MHz (ECO), SS | 0 / 0 | not run | |
+| Detailed route violations | 0 | 0 after seven passes of the router, 1 h 5 min on 14 threads (run 8: 34,842 after its first pass) | run 9 (6ee6f6a) |
+| Setup WNS / TNS at 820 MHz, SS | 0 / 0 | -25.11 ps / -0.161 ns on the extracted route before the ECO stage (flow's own report); -24.48 ps / -0.121 ns in sign-off on run 8, 14 endpoints, all at clock gate enables | run 9 (6ee6f6a), run 8 (cfd9bc9) |
+| Setup WNS / TNS at 850 MHz (ECO), SS | 0 / 0 | -67.47 ps / -6.235 ns, 389 endpoints, on run 8's extracted database timed at 1176.5 ps (`make timing-850`, a report, not a sign-off) | run 8's database (5b559b7) |
 | Hold at SS and FF | clean | -6.04 ps at FF, 13 endpoints at the macros' write data pins; clean at SS (sign-off) | run 8 (cfd9bc9) |
 | SLVT share of cells | at most 25% (20% held in the base) | 0.7% of the final netlist's cells (`slvt_share`) | run 8 (cfd9bc9) |
 | Header latency, input pin to output pin | at most 8 cycles | 6 | bench `test=latency` (cd8bd13) |
 | Output flits per cycle | 1.0 | 1.000 | bench `test=permutation` (cd8bd13) |
+| Output flits per cycle while a link mixes VC 1 and VC 2 | 1.0 (the same rule, for every packet whose flits have all arrived) | 1.0000 | bench `test=permutation` (6881461) |
 | CPU port read interval (64-byte reads) | at most 4 cycles | 4.000 | bench `test=workload` (cd8bd13) |
 | Switch allocation | one cycle | one cycle by construction (allocator and grant loop registered once) | RTL |
 | Pass-through latency | exactly 2 cycles | 2, checked on every cycle of every run | bench (cd8bd13) |
 | Port registers from the mean clock arrival | within 58 ps | -49.7 ps (SS), -28.7 ps (FF) for core_clk, -2.7 ps for reg_clk, extracted (`port_skew`) | run 8 (cfd9bc9) |
 | Static IR drop per rail | at most 3% (2.8% planned) | 1.15% on VDD, 1.75% on VSS (sign-off, fed over the M9 pins) | run 8 (cfd9bc9) |
 | Line and branch coverage | 90% | 99.7% and 99.7% | CI (bf3ca73) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | CI (bf3ca73) |
-| Placed cells | about 50,000 (an estimate) | 85,325 standard cells placed, 99,986 after global route with the tree, hold and repair buffers (taps and macros not counted); 79,432 cells synthesized, within sign-off's ceiling of 100,000 | run 7 (8dada2a), run 8 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | CI (6881461) |
+| Placed cells | about 50,000 (an estimate) | 85,325 standard cells placed, 106,469 instances after global route with the tree, hold and repair buffers, taps and macros; 79,432 cells synthesized, within sign-off's ceiling of 100,000 | run 7 (8dada2a), run 9 (6ee6f6a) |
 | Utilization at the floorplan | 46% | 46.55% (`check_floorplan` on run 8's database) | run 8 (cfd9bc9) |
 
 ## RTL freeze
@@ -82,17 +87,22 @@ project's sign-off; only its `SIGNOFF PASS` verdict signs the design off.
 |---|---|
 | `make test` | CI: `signoff --only lock,design,bench,coverage,mutants`, beside it the flow through global placement, then `signoff --early` on that database and the floorplan check |
 | `make signoff` | every stage to GDS, the whole `signoff` run, then the own checks, one result line each |
-| `make synth`, `floorplan`, `gplace`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | one flow stage each, into `build/umbrail_xbar/`: `grt` is global route with its repair, `route` the detailed router's first pass from it, `eco` the repair on extracted parasitics of the routed database (left out while the route holds violations), `finish` fill, netlist, GDS and SPEF |
+| `make synth`, `floorplan`, `gplace`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | one flow stage each, into `build/umbrail_xbar/`: `grt` is global route with its repair, `route` detailed routing to the end of the router's schedule, `eco` the repair on the routed database's parasitics, extracted in a session of their own (left out while the route holds violations), `finish` fill, netlist, GDS and SPEF |
 | `make four-state`, `scan-shift`, `slvt-share`, `slvt-final`, `floorplan-check`, `port_skew` | the project's own checks |
 | `make model` | both Murphi models (outside CI, about 4 minutes) |
-| `make picture` | the layout picture in `runs/` |
+| `make picture` | the routed layout picture in `runs/` |
+| `make handoff` | the hand-off views of the routed block in `build/umbrail_xbar/handoff/` (`doc/integration.rst`) |
+| `make timing-850` | times a routed database at 1176.5 ps, a report for the 850 MHz revision |
+| `make eco-round1`, `eco-budget`, `eco-gds`, `eco-signoff` | the 850 MHz revision `umbrail_xbar_eco`: its repair round on the base's routed database, the 5% instance budget, its GDS and its sign-off (`signoff/umbrail_xbar_eco.toml`) |
 
 The test command is `make test` (`.ci/run` calls it). Each stage of the flow is
 redone when the content of its inputs changes. `THREADS` sets the thread count
 (4 by default). Global route and the ECO always run on 12 threads and detailed
 route on 14, so that their results repeat (run 8's first detailed pass gave run
 7's count exactly). CI took 25 minutes on a clean clone (commit ec15770, alone on the
-machine) and 24 minutes for commit cfd9bc9 beside a sign-off run.
+machine), and 27 minutes for commit 6881461 beside a global and detailed route,
+against its 20-minute aim. Global placement (17 minutes on 8 threads) is its
+longest step.
 
 ## Own checks
 
