@@ -4,11 +4,10 @@
 BUILD_DIR ?= build/$(DESIGN)
 
 # The detailed router's result depends on its thread count, so the route stages always
-# run with the same number, whatever THREADS says. The setting is private to those targets,
-# so that stages remade on their way keep THREADS.
-ROUTE_THREADS := 12
-# Detailed routing runs alone on the machine and gets 14 cores.
-DETAIL_ROUTE_THREADS := 14
+# run with the same number, whatever THREADS says on the command line. The setting is private
+# to those targets, so that stages remade on their way keep THREADS.
+ROUTE_THREADS := 8
+DETAIL_ROUTE_THREADS := 8
 
 cts: $(BUILD_DIR)/4_cts.odb
 grt: $(BUILD_DIR)/5_1_grt.odb
@@ -48,11 +47,11 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.sig
 
 # Global route, its repair and antennas end at 5_1_grt; detailed routing starts from that
 # database, so that it can be judged and rerun alone.
-$(BUILD_DIR)/5_1_grt.odb: private THREADS = $(ROUTE_THREADS)
+$(BUILD_DIR)/5_1_grt.odb: private override THREADS = $(ROUTE_THREADS)
 $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/5_1_grt.sig
 	$(call openroad_stage,5_1_grt,'set ::clock_tree_built 1' 'source flow/lib/repair_vt.tcl' 'load_stage 4_cts' 'source flow/lib/route.tcl')
 
-$(BUILD_DIR)/5_route.odb: private THREADS = $(DETAIL_ROUTE_THREADS)
+$(BUILD_DIR)/5_route.odb: private override THREADS = $(DETAIL_ROUTE_THREADS)
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.sig
 	$(call openroad_stage,5_route,'set ::clock_tree_built 1' 'source flow/lib/repair_vt.tcl' 'load_stage 5_1_grt' 'source flow/lib/detail_route.tcl')
 
@@ -61,7 +60,7 @@ $(BUILD_DIR)/5_route.spef: $(BUILD_DIR)/5_route_rc.sig
 
 # The ECO stage repairs on the extracted wires of the routed database and routes again only
 # the nets that it touched.
-$(BUILD_DIR)/5_2_eco.odb: private THREADS = $(ROUTE_THREADS)
+$(BUILD_DIR)/5_2_eco.odb: private override THREADS = $(ROUTE_THREADS)
 $(BUILD_DIR)/5_2_eco.odb: $(BUILD_DIR)/5_2_eco.sig
 	$(call openroad_stage,5_2_eco,'set ::clock_tree_built 1' 'source flow/lib/repair_vt.tcl' 'load_stage 5_route' 'source flow/lib/eco.tcl')
 

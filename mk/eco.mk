@@ -44,7 +44,7 @@ define eco_stage
 	@test -s $@ || { echo "$(1): $@ was not written"; exit 1; }
 endef
 
-$(ECO_DIR)/eco_round1.odb: private THREADS = $(ROUTE_THREADS)
+$(ECO_DIR)/eco_round1.odb: private override THREADS = $(ROUTE_THREADS)
 $(ECO_DIR)/eco_round1.odb: $(ECO_DIR)/eco_round1.sig
 	$(call eco_stage,eco_round1,'set eco_start $(ECO_BASE_DIR)/6_final' 'set eco_detail_route $(ECO_DETAIL_ROUTE)' \
 	  'source eco/round1.tcl')

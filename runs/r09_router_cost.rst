@@ -84,7 +84,9 @@ placement estimate. Global route: no overflow (M2 52.5%, M3 48.8%, M4 42.4% of
 the adjusted capacity), -23.85 ps and +4.13 ps after its repair, 106,469
 instances.
 
-Detailed routing on 14 threads converged in seven passes:
+Detailed routing converged in seven passes. It ran on 8 threads: ``make
+route THREADS=8`` overrode the makefile's private setting of 14 (fixed since,
+with the route stages now pinned to 8 threads):
 
 ====== =========== =========== =========
 Pass   Violations  CPU         Elapsed
@@ -102,8 +104,8 @@ Pass   Violations  CPU         Elapsed
     [INFO DRT-0267] cpu time = 07:30:02, elapsed time = 01:04:58, memory = 18242.65 (MB), peak = 19991.83 (MB)
     route: 0 DRC violations after detailed route
 
-Run 8's first pass alone took 24 h 49 min of CPU time and 39.0 GB; run 9's
-whole route takes 7 h 30 min and 20.0 GB, with 1,022,518 um of wire. Timing on
+Run 8's first pass alone took 24 h 49 min of CPU time and 39.0 GB on 14
+threads; run 9's whole route takes 7 h 30 min and 20.0 GB on 8 threads, with 1,022,518 um of wire. Timing on
 the extracted route (``5_route_rc``): setup -25.11 ps (TNS -0.161 ns), hold
 -1.46 ps, 146 slew violations, before the ECO stage's repair.
 

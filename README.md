@@ -19,7 +19,7 @@ routed database of run 9 (commit 6ee6f6a), before the ECO stage.
 
 The design is **not signed off**. Run 9 (commit 6ee6f6a) is the first whole
 route without violations: the detailed router converged in seven passes,
-1 hour 5 minutes on 14 threads and 20 GB, after the clock tree lost its
+1 hour 5 minutes on 8 threads and 20 GB, after the clock tree lost its
 non-default rules (`runs/r09_router_cost.rst`). The ECO stage's repair then
 closed setup and hold on the extracted route (+0.21 ps, +5.0 ps in its own
 view) with 30 resized cells and 240 buffers, but its detailed route stopped
@@ -34,7 +34,7 @@ runs named in the table and are listed in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Detailed route violations | 0 | 0 after seven passes of the router, 1 h 5 min on 14 threads (run 8: 34,842 after its first pass) | run 9 (6ee6f6a) |
+| Detailed route violations | 0 | 0 after seven passes of the router, 1 h 5 min on 8 threads (run 8: 34,842 after its first pass, 1 h 52 min on 14 threads) | run 9 (6ee6f6a) |
 | Setup WNS / TNS at 820 MHz, SS | 0 / 0 | -25.11 ps / -0.161 ns on the extracted route before the ECO stage (flow's own report); -24.48 ps / -0.121 ns in sign-off on run 8, 14 endpoints, all at clock gate enables | run 9 (6ee6f6a), run 8 (cfd9bc9) |
 | Setup WNS / TNS at 850 MHz (ECO), SS | 0 / 0 | -67.47 ps / -6.235 ns, 389 endpoints, on run 8's extracted database timed at 1176.5 ps (`make timing-850`, a report, not a sign-off) | run 8's database (5b559b7) |
 | Hold at SS and FF | clean | -6.04 ps at FF, 13 endpoints at the macros' write data pins; clean at SS (sign-off) | run 8 (cfd9bc9) |
@@ -97,12 +97,15 @@ project's sign-off; only its `SIGNOFF PASS` verdict signs the design off.
 
 The test command is `make test` (`.ci/run` calls it). Each stage of the flow is
 redone when the content of its inputs changes. `THREADS` sets the thread count
-(4 by default). Global route and the ECO always run on 12 threads and detailed
-route on 14, so that their results repeat (run 8's first detailed pass gave run
-7's count exactly). CI took 25 minutes on a clean clone (commit ec15770, alone on the
-machine), and 27 minutes for commit 6881461 beside a global and detailed route,
-against its 20-minute aim. Global placement (17 minutes on 8 threads) is its
-longest step.
+(4 by default). Global route, detailed route and the ECO always run on 8
+threads, whatever `THREADS` says, so that their results repeat (run 8's first
+detailed pass gave run 7's count exactly). A `THREADS` on the command line used
+to override that setting, so run 9's global and detailed route ran on 8
+threads, not the 12 and 14 that the makefile named then.
+
+CI took 25 minutes on a clean clone (commit ec15770, alone on the machine), and
+27 minutes for commit 6881461 beside a global and detailed route, against its
+20-minute aim. Global placement (17 minutes on 8 threads) is its longest step.
 
 ## Own checks
 
