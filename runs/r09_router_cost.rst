@@ -148,3 +148,26 @@ To judge the route itself, the finish stage's script was run by hand on run
 folder, and ``signoff`` ran its layout checks on that GDS and database. The
 database now keeps the router's patches: its DEF holds 180,245 patch
 rectangles, where run 8's held none.
+
+``signoff run --only routing,drc,lvs,antenna,slack,electrical,placement,grid``
+on that GDS and database (commit 53c73b3's configuration, with ``[files]``
+pointed at the scratch folder):
+
+============ ========= ==================================================
+Check        Verdict   Items
+============ ========= ==================================================
+routing      pass      no violation (only the stale pending row failed)
+drc          pass      89 of 442 windows, no rule beyond a stock block's
+lvs          pass      no short, no database wire missing from the GDS
+placement    pass      4 of 4
+grid         pass      7 of 7
+slack        open      setup -25.11 ps (18 endpoints, clock gate enables),
+                       hold -1.46 ps at FF (12 endpoints, pt_out SI pins)
+electrical   fail      slew: 146 pins at SS up to 0.367 ns (limit 0.32)
+============ ========= ==================================================
+
+The routing, DRC and LVS failures of run 8 (2,394 shorts, 50 M2 wires missing
+from the GDS, 20,515 V1 enclosures) are gone with the clean route and the
+router's patches kept. The flow's own timing report of ``5_route_rc`` gave the
+same setup and hold slack as sign-off. The checks that need the ECO stage's
+result, and the whole run, were not run on run 9.

@@ -33,6 +33,8 @@ Run  Commit   Stage        WNS (ps)   TNS (ns)  Hold (ps) Overflow DRC    Area (
 9    6ee6f6a  cts          -147.07    -45.07    -1.11     n/r      n/r    22,489      `r09_router_cost` (tree without NDRs)
 9    6ee6f6a  grt          -23.85     -0.119    +4.13     0        n/r    22,535      `r09_router_cost`
 9    6ee6f6a  route        -25.11     -0.161    -1.46     n/r      0      22,535      `r09_router_cost` (converged in 7 passes, 1 h 5 min)
+9    6ee6f6a  eco          -27.74     -0.196    +3.14     n/r      5,110  22,560      `r09_router_cost` (uncommitted DRT-1231 retry with a reroute of every net; not used)
+9    6ee6f6a  sign-off     -25.11     -0.161    -1.46     n/r      pass   22,535      `r09_router_cost` (layout checks on the route before the ECO)
 ==== ======== ============ ========== ========= ========= ======== ====== =========== ===================
 
 n/r: not reached or not read in that run. The DRC figures of the route rows of

@@ -20,15 +20,15 @@ routed database of run 9 (commit 6ee6f6a), before the ECO stage.
 The design is **not signed off**. Run 9 (commit 6ee6f6a) is the first whole
 route without violations: the detailed router converged in seven passes,
 1 hour 5 minutes on 8 threads and 20 GB, after the clock tree lost its
-non-default rules (`runs/r09_router_cost.rst`). The ECO stage's repair then
-closed setup and hold on the extracted route (+0.21 ps, +5.0 ps in its own
-view) with 30 resized cells and 240 buffers, but its detailed route stopped
-twice on DRT-1231 and fell back to routing every net again, which had not
-converged when this was written. Run 8 (commit cfd9bc9) is still the last
-whole `signoff` run: `SIGNOFF FAIL`, with `routing`, `drc`, `lvs`, `slack`
-and `electrical` failing on its first-pass route. Each open item stands in
-`signoff/pending` with its figure and cause. The figures below come from the
-runs named in the table and are listed in `runs/runs.rst`.
+non-default rules (`runs/r09_router_cost.rst`). On that route, before the ECO
+stage, sign-off's layout checks pass (`routing`, `drc`, `lvs`, `placement`,
+`grid`); `slack` stays open at -25.11 ps setup and -1.46 ps hold, and
+`electrical` fails on 146 slew pins of the scan enable tree. The ECO stage's
+repair closes setup and hold in its own view, but its detailed route stopped
+on DRT-1231, and the stage is being changed to carry it (see Open items).
+Run 8 (commit cfd9bc9) is still the last whole `signoff` run. Each open item
+stands in `signoff/pending` with its figure and cause. The figures below come
+from the runs named in the table and are listed in `runs/runs.rst`.
 
 ## Targets and results
 
@@ -123,48 +123,56 @@ Each script was seen to fail once on a bad input.
 
 These are the items not met or not yet measured.
 
-* Detailed routing stops after the router's first pass, which takes 1 hour
-  52 minutes on 14 threads and leaves 34,842 violations, mostly M2
-  end-of-line keep-outs and rechecks at the pins (run 8,
-  `runs/r08_first_gds.rst`). They lie all over the core, in step with the
-  cell density, and stand in the GDS as the `drc` and `lvs` failures of the
-  sign-off run. The router's later passes took about four hours each at the
-  rate measured in runs 6 and 7, and a stopped router cannot be resumed,
-  since its violation markers are not kept in the database
-  (`runs/r07_route_schedule.rst`). Cell padding, sparser M5 straps, a higher
-  M2 adjustment, more access points and, on a crop, the clock tree's
-  non-default rules did not change the first pass's violations.
-* The ECO stage's repair is left out while the route holds violations,
-  because the router's ECO pass then works on all of them (run 8). Setup
-  misses by 24.48 ps at the input buffers' clock gate enables, which come
-  from the allocator's credit and grant registers (for example
-  `u_alloc.g_output[5].g_pool[2].g_counter.has_credit_reg`) through about a
-  nanosecond of logic, and hold misses by 6.04 ps at FF at the macros'
-  write data pins. The 850 MHz ECO revision does not exist yet.
-* On the extracted wires 168 pins reach up to 0.375 ns of slew at SS against
-  the 0.32 ns limit, mostly the clock gates' test enable (SE) pins, and one
-  cell drives 23.24 fF against 23.04 fF (`electrical`). Global route's
-  estimate showed none.
-* The ECO stage extracts its parasitics before it writes its database, and
-  extraction drops the router's patches, so no wire of run 8's database has
-  one (sign-off's `routing` note). Fifty M2 wires of the database are also
-  missing from the GDS (`lvs` and `drc`, item `gds/wires`); their cause has
-  not been traced.
+* The ECO stage of run 9 has not yet produced a database. Its repair closes
+  setup and hold on the extracted route in its own view, but the detailed
+  route that follows stops on DRT-1231 at pins of unchanged flops beside new
+  cells (for example `g_cpu[1].u_port.u_buffer.g_side[16].side[2]_reg/SE`).
+  The stage now takes the wires off the named cell's nets and its
+  neighbours' and routes again, up to eight times; routing every net again
+  left 5,110 violations (`runs/r09_router_cost.rst`). Until it finishes,
+  the slack and slew rows of `signoff/pending` carry the route's figures
+  before the ECO: setup -25.11 ps (18 endpoints at the input buffers' clock
+  gate enables), hold -1.46 ps at FF, 146 slew pins on the scan enable tree.
+* The last whole `signoff` run is run 8's (commit cfd9bc9). On run 9's route
+  (before the ECO stage) only the layout checks ran: routing, drc, lvs,
+  placement and grid pass; slack is open and electrical fails on slew.
+* The 850 MHz revision has its scripts, configuration and budget check, but
+  no round has run on a clean base. On run 8's database at 1176.5 ps, setup
+  misses by 67.47 ps at 389 endpoints, all behind the allocator's credit
+  registers; a trial round without its detailed route closed it in the
+  repair's own view with 500 instances (0.5%). The ECO's SDC keeps the
+  catch-all's 36.6 ps of setup uncertainty, because a named clock entry may
+  only tighten the locked one.
+* The clock gate enables of the input buffers (`u_next_gate`) stay the
+  critical paths at both frequencies: about a nanosecond of allocator logic
+  from the credit registers, launched about 150 ps later in the tree than the
+  gate copies are clocked. The repair closes them by sizing at 820 MHz; no
+  structural change has been made.
+* CI takes 25 to 27 minutes against its 20-minute aim.
+* The mutant check leaves 2 of 30 survivors (28 caught). Both change
+  behaviour that `doc/interface.rst` states as not specified: `reg_rdata`
+  outside a read, and whether an abandoned write is performed across
+  overlapping core and register resets.
+* Weaknesses of the testbench found while adding the mixed-VC run: the
+  mixed-VC measurement catches the uplink hand-over mutant by one packet in
+  2,000 cycles, so a longer window would be safer; the link partner can
+  starve one VC when its 16-deep queue fills with requests of the other VC
+  waiting for credit; a `req_out` fed from an empty buffer by one link that
+  alternates VCs flit by flit runs at 0.92 to 0.99 flits per cycle, which the
+  interface allows because the input does not supply every cycle; whether a
+  write that waits through a core reset is performed depends on how long
+  `reg_rst_n` stays low, and the interface sets no minimum width; and the
+  interface lets gaps appear inside a packet without saying when a packet
+  counts as supplied.
+* Only the functional SDC is handed off (`make handoff`); the shift SDC also
+  sources the sign-off helper, and its reference pins need a session with
+  `scan_en` at 1. The LEF abstract has no antenna figures, and the timing
+  models carry no derates.
+* Flow comments in `flow/lib/place.tcl` and `flow/umbrail_xbar/setup.tcl`
+  still carry run history; they are stage inputs of every stage and are left
+  until the next full run.
 * The logs of run 6's floorplan and tree stages were overwritten when make
   started those stages again and they were stopped; their reports were kept.
-* Four mutants survive the bench, inside the 26-of-30 bar. Each changes only
-  what the interface leaves open: the core-side handshake reset held off
-  (the register-side reset still clears the request within two `reg_clk`
-  edges), the reset value of one `reg_rdata` bit (every rise of `reg_ack`
-  reloads it), the order of two flits that reach CPU port 0 together, and a
-  read hand-over in the uplink buffer that only costs throughput while a link
-  mixes VCs.
-* Two kinds of RTL assertion fire before reset when a simulator starts from
-  random register values (the region checks of `umb_input_buffer.sv` and the
-  read-grant check of `umb_cpu_port.sv`), because their guard reads the
-  synchronised reset, which is itself random until the first edges. Sign-off
-  starts its RTL runs from zeros and netlists carry no assertions, so no check
-  sees it.
 * The design is 1.7 times the planned 50,000 cells (85,029 placed standard
   cells in run 6). The flops of the head queues, window registers and egress queues
   set the size. `STT_ENTRIES` stays at 16, since 8 entries would remove about
