@@ -21,6 +21,14 @@ foreach line [summary_lines before $before] {
 # The base's fill returns after routing.
 remove_fillers
 
+# MARGINS
+# The whole design is routed again after the repair, which moves slack and slew by a few
+# picoseconds, so the repair keeps these margins (ps, and percent of the slew and
+# capacitance limits).
+set eco_setup_margin 10
+set eco_hold_margin 10
+set eco_slew_margin 10
+
 # REPAIR
 # The incremental global route keeps the layers and adjustments of the route stage, so that
 # rerouted nets follow the same plan. Pin swaps, cloning and buffer removal stay off, so that
@@ -30,15 +38,15 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.4
 set_global_routing_layer_adjustment M4-M7 0.2
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 
 allow_repair_vt
-repair_timing -setup -repair_tns 100 -max_iterations 300 -skip_pin_swap -skip_gate_cloning \
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_iterations 300 -skip_pin_swap -skip_gate_cloning \
   -skip_buffer_removal -verbose
 bar_repair_vt
 
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 set_dont_use $dont_use_cells
 
 # LEGALISATION
@@ -74,11 +82,11 @@ set stale [destroy_stale_wires $start_pins $changed]
 puts "eco: [dict size $changed] cells new, resized or moved, $stale nets to route again"
 global_route -end_incremental -congestion_report_file $reports/$stage.congestion.rpt
 
-# The router's passes work on the nets whose wires were removed and stop once they are clean.
-# eco_detail_route 0 leaves the route out, for a start database whose route still holds
+# The router routes the whole design again from the guides (flow/lib/eco_route.tcl), on the
+# route stage's schedule. eco_detail_route 0 leaves the route out, for a start database whose route still holds
 # violations, and the round is then timed on global-route parasitics.
 if {$eco_detail_route} {
-  eco_detailed_route $reports/$stage.drc.rpt 9 $changed
+  eco_detailed_route $reports/$stage.drc.rpt 24
   puts "eco: [route_violations $reports/$stage.drc.rpt] DRC violations after detailed route"
 }
 eco_fill

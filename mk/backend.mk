@@ -26,7 +26,8 @@ SIGNATURE_5_route = $(BUILD_DIR)/5_1_grt.odb $(FLOW_SCRIPTS) flow/lib/repair_vt.
 SETTINGS_5_route = $(OPENROAD) -version && echo "threads $(DETAIL_ROUTE_THREADS)"
 SIGNATURE_5_route_rc = $(BUILD_DIR)/5_route.odb $(FLOW_SCRIPTS) flow/lib/repair_vt.tcl flow/lib/extract.tcl
 SETTINGS_5_route_rc = $(OPENROAD) -version
-SIGNATURE_5_2_eco = $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.spef $(FLOW_SCRIPTS) flow/lib/repair_vt.tcl flow/lib/eco.tcl flow/lib/eco_route.tcl
+SIGNATURE_5_2_eco = $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.spef $(FLOW_SCRIPTS) flow/lib/repair_vt.tcl flow/lib/eco.tcl \
+  flow/lib/eco_route.tcl flow/lib/scan_enable.tcl
 SETTINGS_5_2_eco = $(SETTINGS_5_route)
 SIGNATURE_6_final = $(BUILD_DIR)/5_2_eco.odb $(FLOW_SCRIPTS) flow/lib/repair_vt.tcl flow/lib/finish.tcl \
   $(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
@@ -58,8 +59,8 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.sig
 $(BUILD_DIR)/5_route.spef: $(BUILD_DIR)/5_route_rc.sig
 	$(call openroad_stage,5_route_rc,'set ::clock_tree_built 1' 'source flow/lib/repair_vt.tcl' 'load_stage 5_route' 'set extract_stage 5_route' 'source flow/lib/extract.tcl')
 
-# The ECO stage repairs on the extracted wires of the routed database and routes again only
-# the nets that it touched.
+# The ECO stage repairs on the extracted wires of the routed database and then routes the
+# whole design again from the global route's guides (flow/lib/eco_route.tcl).
 $(BUILD_DIR)/5_2_eco.odb: private override THREADS = $(ROUTE_THREADS)
 $(BUILD_DIR)/5_2_eco.odb: $(BUILD_DIR)/5_2_eco.sig
 	$(call openroad_stage,5_2_eco,'set ::clock_tree_built 1' 'source flow/lib/repair_vt.tcl' 'load_stage 5_route' 'source flow/lib/eco.tcl')

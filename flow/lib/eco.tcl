@@ -1,4 +1,5 @@
 source flow/lib/eco_route.tcl
+source flow/lib/scan_enable.tcl
 set reports $build_dir/reports
 file mkdir $reports
 set block [ord::get_db_block]
@@ -26,6 +27,22 @@ proc net_pins {} {
   }
   return $pins
 }
+
+# MARGINS
+# The whole design is routed again after the repair, which moves slack and slew by a few
+# picoseconds, so the repair keeps these margins (ps, and percent of the slew and
+# capacitance limits).
+set eco_setup_margin 10
+set eco_hold_margin 10
+set eco_slew_margin 10
+# Scan enable leaves whose worst slew on the extracted wires passes this share of the Liberty
+# limit (ps) are cut into groups of at most 12 loads within 15 um (flow/lib/scan_enable.tcl).
+# repair_design sees no wires on the nets it adds, and a leaf that it had buffered kept slews
+# up to 389 ps at the clock gates' SE pins once routed again.
+set scan_enable_slew_limit 320
+set scan_enable_slew_share 0.75
+# The route stage's bound on the router's passes (flow/lib/detail_route.tcl).
+set detail_route_last_pass 24
 
 set routed_state [placement_state]
 set routed_pins [net_pins]
@@ -61,16 +78,17 @@ if {$repair} {
   # The scan enable is held by case analysis, which would hide its nets from the design
   # rules, so the case is lifted for repair_design as in the tree stage.
   unset_case_analysis [get_ports scan_en]
-  repair_design
+  split_scan_enable_leaves $scan_enable_slew_limit $scan_enable_slew_share 12 15 BUFx4f_ASAP7_75t_R
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
   set_case_analysis 0 [get_ports scan_en]
 
   allow_repair_vt
-  repair_timing -setup -repair_tns 0 -max_iterations 200 -verbose
-  repair_timing -setup -repair_tns 100 -max_iterations 300 -verbose
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 0 -max_iterations 200 -verbose
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_iterations 300 -verbose
   bar_repair_vt
 
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin $eco_hold_margin
   set_dont_use $dont_use_cells
 
   # LEGALISATION
@@ -127,11 +145,11 @@ if {$repair} {
   global_connect
 
   # DETAILED ROUTE
-  # The repair runs only on a clean route, so the router's passes work on the nets whose wires
-  # were removed and stop once they are clean. When the repair changed nothing, the routed
-  # wires stand and the router is not run.
+  # The repair runs only on a clean route. The router then routes the whole design again from
+  # the guides (flow/lib/eco_route.tcl), on the route stage's schedule. When the repair changed
+  # nothing, the routed wires stand and the router is not run.
   if {[dict size $changed_cells] || $stale} {
-    eco_detailed_route $reports/5_2_eco.drc.rpt 9 $changed_cells
+    eco_detailed_route $reports/5_2_eco.drc.rpt $detail_route_last_pass
     set handle [open $reports/5_2_eco.drc.rpt]
     set violations [regexp -all -line {^\s*violation type:} [read $handle]]
     close $handle
