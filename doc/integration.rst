@@ -23,6 +23,11 @@ committed. The last step reads them back in a plain OpenSTA session
 (``scripts/handoff_check.tcl``) and the target fails if a view is missing or
 does not match the netlist.
 
+``make eco-handoff`` writes the same views of the 850 MHz revision into
+``build/umbrail_xbar_eco/handoff/``, from that revision's finish stage. Each of
+its sessions sets ``core_period`` to 1176.5 before the SDC, and its stand-alone
+SDC sets it in its first line.
+
 =========================== ===================================================
 File                        Contents
 =========================== ===================================================

@@ -29,7 +29,7 @@ SETTINGS_5_route_rc = $(OPENROAD) -version
 SIGNATURE_5_2_eco = $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.spef $(FLOW_SCRIPTS) flow/lib/repair_vt.tcl flow/lib/eco.tcl \
   flow/lib/eco_route.tcl flow/lib/scan_enable.tcl
 SETTINGS_5_2_eco = $(SETTINGS_5_route)
-SIGNATURE_6_final = $(BUILD_DIR)/5_2_eco.odb $(FLOW_SCRIPTS) flow/lib/repair_vt.tcl flow/lib/finish.tcl \
+SIGNATURE_6_final = $(BUILD_DIR)/5_2_eco.odb $(BUILD_DIR)/5_2_eco.spef $(FLOW_SCRIPTS) flow/lib/repair_vt.tcl flow/lib/finish.tcl \
   $(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 SETTINGS_6_final = $(OPENROAD) -version && klayout -v
 

@@ -1,5 +1,5 @@
 # 850 MHz revision: a timing ECO on the base's routed database, in rounds
-.PHONY: eco-round1 eco-budget eco-gds eco-signoff timing-850
+.PHONY: eco-round1 eco-budget eco-gds eco-signoff eco-handoff timing-850
 
 ECO_DESIGN := umbrail_xbar_eco
 ECO_DIR ?= build/$(ECO_DESIGN)
@@ -19,7 +19,7 @@ eco-gds: $(ECO_DIR)/6_final.gds
 ECO_SCRIPTS = $(FLOW_SCRIPTS) flow/lib/repair_vt.tcl eco/common.tcl flow/lib/eco_route.tcl
 ECO_SIGNATURE_eco_round1 = $(ECO_BASE_DIR)/6_final.odb $(ECO_BASE_DIR)/6_final.spef $(ECO_SCRIPTS) eco/round1.tcl
 ECO_SETTINGS_eco_round1 = $(OPENROAD) -version && echo "threads $(ROUTE_THREADS) detail route $(ECO_DETAIL_ROUTE)"
-ECO_SIGNATURE_6_final = $(ECO_DIR)/$(lastword $(ECO_ROUNDS)).odb $(ECO_SCRIPTS) flow/lib/finish.tcl \
+ECO_SIGNATURE_6_final = $(ECO_DIR)/$(lastword $(ECO_ROUNDS)).odb $(ECO_DIR)/$(lastword $(ECO_ROUNDS)).spef $(ECO_SCRIPTS) flow/lib/finish.tcl \
   $(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 ECO_SETTINGS_6_final = $(OPENROAD) -version && klayout -v
 
@@ -52,7 +52,8 @@ $(ECO_DIR)/eco_round1.odb: $(ECO_DIR)/eco_round1.sig
 # The GDS is written only for rounds within the budget.
 $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.sig
 	python3 scripts/eco_budget.py $(ECO_REPORTS)
-	$(call eco_stage,6_final,'load_stage $(lastword $(ECO_ROUNDS))' 'source flow/lib/finish.tcl' 'report_stage 6_final')
+	$(call eco_stage,6_final,'load_stage $(lastword $(ECO_ROUNDS))' \
+	  'set finish_spef $(ECO_DIR)/$(lastword $(ECO_ROUNDS)).spef' 'source flow/lib/finish.tcl' 'report_stage 6_final')
 
 # CHECKS
 eco-budget: $(ECO_DIR)/$(lastword $(ECO_ROUNDS)).odb
@@ -66,6 +67,14 @@ eco-signoff: $(ECO_DIR)/6_final.gds
 	$(SIGNOFF) run signoff/$(ECO_DESIGN).toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
 	echo "eco-signoff: $$failed of 3 failed"; \
 	test $$failed -eq 0
+
+# HAND-OFF VIEWS
+# The same views as the base's (mk/handoff.mk), from the revision's GDS, database and netlist,
+# with the 850 MHz period in every session and in the SDC.
+eco-handoff: $(ECO_DIR)/6_final.gds
+	@$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_GDS=$(ECO_DIR)/6_final.gds \
+	  HANDOFF_DB=$(ECO_DIR)/6_final.odb HANDOFF_NETLIST=$(ECO_DIR)/6_final.v \
+	  HANDOFF_SETTINGS="'set ::core_period 1176.5'"
 
 # TIMING AT 850 MHZ
 # A report on any routed database with its extracted parasitics, not a sign-off. The database

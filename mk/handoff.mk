@@ -1,12 +1,14 @@
 # HAND-OFF VIEWS
 # The routed design may be taken from another run with HANDOFF_DB, HANDOFF_GDS and
-# HANDOFF_NETLIST.
+# HANDOFF_NETLIST. HANDOFF_SETTINGS holds Tcl lines, each quoted, that every session runs
+# ahead of its step (the 850 MHz revision sets its core period there).
 .PHONY: handoff
 
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 HANDOFF_GDS ?= $(BUILD_DIR)/6_final.gds
 HANDOFF_DB ?= $(BUILD_DIR)/6_final.odb
 HANDOFF_NETLIST ?= $(BUILD_DIR)/6_final.v
+HANDOFF_SETTINGS ?=
 HANDOFF_CORNERS := SS FF                 # the tags of the corners in setup.tcl
 STA ?= sta
 HANDOFF_VIEW := $(HANDOFF_DIR)/$(DESIGN)
@@ -26,7 +28,8 @@ handoff: $(HANDOFF_VIEW).gds $(HANDOFF_VIEW).v $(HANDOFF_VIEW).lef $(HANDOFF_VIE
 define handoff_session
 	@mkdir -p $(HANDOFF_DIR)/work $(HANDOFF_DIR)/logs
 	@printf '%s\n' 'source $(SETUP)' 'source flow/lib/common.tcl' 'source flow/lib/repair_vt.tcl' \
-	  'set handoff_db $(HANDOFF_DB)' 'set handoff_dir $(HANDOFF_DIR)' $(2) 'source flow/lib/handoff.tcl' \
+	  'set handoff_db $(HANDOFF_DB)' 'set handoff_dir $(HANDOFF_DIR)' $(HANDOFF_SETTINGS) $(2) \
+	  'source flow/lib/handoff.tcl' \
 	  > $(HANDOFF_DIR)/work/$(1).tcl
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(HANDOFF_DIR)/logs/$(1).log $(HANDOFF_DIR)/work/$(1).tcl
 endef

@@ -10,7 +10,7 @@ SIGNOFF_LOGS := build/own_checks/signoff
 SIGNOFF_NETLIST ?= $(BUILD_DIR)/6_final.v
 SIGNOFF_DB ?= $(BUILD_DIR)/6_final.odb
 
-.PHONY: signoff
+.PHONY: signoff signoff-base
 
 # OWN CHECKS
 # The make command of each check, and the command that picks its figure from the log.
@@ -48,8 +48,16 @@ $(OWN_TARGETS): own-check-%:
 	printf '%-16s %s, %s%s, log %s\n' $* $$verdict "$${figure:-no figure}" "$$pending" $$log > $(SIGNOFF_LOGS)/$*.result; \
 	test $$verdict = PASS
 
-# RUN
+# BOTH REVISIONS
+# The base's GDS comes first. Its sign-off then runs beside the 850 MHz revision's round, GDS
+# and sign-off, each sign-off on six cores, so that the two together keep within the machine's
+# cores while the round routes on eight. Each part runs to its end, so that a failure of one
+# does not hide the other's result.
 signoff: $(BUILD_DIR)/6_final.gds
+	@$(MAKE) --no-print-directory -k -j 2 signoff-base eco-signoff SIGNOFF_JOBS=6
+
+# BASE
+signoff-base: $(BUILD_DIR)/6_final.gds
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/*.result
 	@set -o pipefail; \

@@ -41,3 +41,21 @@ n/r: not reached or not read in that run. The DRC figures of the route rows of
 runs 6 to 8 are the detailed router's own counts after its first pass, and run
 9's its count at the end of its schedule. The timing of run 8 and of run 9's
 route row is the flow's own, on parasitics extracted from the routed database.
+
+Timing at 850 MHz
+-----------------
+
+Each closure run's routed database timed at 1176.5 ps with ``make timing-850``
+(a report on the flow's extracted parasitics, not a sign-off): setup at SS,
+hold at FF, both with the func SDC and its 36.6 ps setup uncertainty.
+
+==== ======== ======================== ========== ========= ========= =========
+Run  Commit   Database                 WNS (ps)   TNS (ns)  Failing   Hold (ps)
+==== ======== ======================== ========== ========= ========= =========
+8    cfd9bc9  ``6_final`` (no ECO)     -67.47     -6.235    389       n/r
+9    6ee6f6a  ``5_route``              -68.11     -5.759    338       -1.46
+10a  b88eafe  ``6_final``              -38.99     -1.725    162       0.00
+==== ======== ======================== ========== ========= ========= =========
+
+Run 10a ran commit b88eafe's ECO scripts without the scan enable cut
+(``flow/lib/scan_enable.tcl``), which was added after it (``r10_eco_full_route``).

@@ -2,6 +2,50 @@ set reports $build_dir/reports
 file mkdir $reports
 set top [[ord::get_db_block] getName]
 
+# SLEW ON THE ROUTED WIRES
+# Each pin over the slew limit on the last route's extracted wires (finish_spef), with the
+# scan enable free, gets its driver swapped to the SLVT twin of its cell. The twin has the
+# same footprint and pins, so the route and its parasitics stand. On run 10b one scan chain
+# link of 120 um, driven by an SDFHx1, read 352 ps at its far end, and 309 ps after the swap.
+if {![info exists finish_spef]} {
+  set finish_spef $build_dir/5_2_eco.spef
+}
+dict for {corner tag} $corners {
+  read_spef -corner $corner $finish_spef
+}
+unset_case_analysis [get_ports scan_en]
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[string match "*(VIOLATED)*" $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  return $pins
+}
+set swapped {}
+foreach pin [slew_violators] {
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"]
+  if {![llength $driver]} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  set master [[$inst getMaster] getName]
+  set twin [[ord::get_db] findMaster [regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL]]
+  if {$twin ne "NULL" && [$twin getName] ne $master && [$inst swapMaster $twin]} {
+    lappend swapped "[$inst getName] $master"
+  }
+}
+set left [slew_violators]
+puts "finish: [llength $swapped] drivers swapped to SLVT for slew, [llength $left] pins still over the limit"
+foreach line $swapped {
+  puts "finish: swapped $line"
+}
+set_case_analysis 0 [get_ports scan_en]
+
 # FILL
 # A filler must carry the implant of its neighbours, so every fill cell is taken in each
 # threshold voltage of the set.

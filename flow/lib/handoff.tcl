@@ -46,6 +46,11 @@ switch $handoff_step {
     # ROUTED BLOCK AT EVERY CORNER
     # The port budgets count from the register nearest the mean clock arrival at every corner,
     # so all corners are loaded with their parasitics, as in the flow's later stages.
+    # A core period set ahead of this step (the 850 MHz revision) goes into the SDC's first line.
+    set period_lines {}
+    if {[info exists ::core_period]} {
+      set period_lines [list "# Core clock period of this revision, in ps." "set ::core_period $::core_period"]
+    }
     read_liberties
     load_handoff_db
     dict for {corner tag} $corners {
@@ -68,7 +73,7 @@ switch $handoff_step {
     set lines [split [string trimright [read $handle] "\n"] "\n"]
     close $handle
 
-    set output {}
+    set output $period_lines
     set changed [dict create propagation 0 helper 0 budget 0]
     for {set index 0} {$index < [llength $lines]} {incr index} {
       set line [lindex $lines $index]

@@ -86,12 +86,12 @@ project's sign-off; only its `SIGNOFF PASS` verdict signs the design off.
 | Command | What it does |
 |---|---|
 | `make test` | CI: `signoff --only lock,design,bench,coverage,mutants`, beside it the flow through global placement, then `signoff --early` on that database and the floorplan check |
-| `make signoff` | every stage to GDS, the whole `signoff` run, then the own checks, one result line each |
+| `make signoff` | both revisions: every stage of the base to GDS; then, side by side, the base's whole `signoff` run with the own checks (`make signoff-base`, one result line each) and the 850 MHz revision's round, GDS, budget check and whole `signoff` run (`make eco-signoff`) |
 | `make synth`, `floorplan`, `gplace`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | one flow stage each, into `build/umbrail_xbar/`: `grt` is global route with its repair, `route` detailed routing to the end of the router's schedule, `eco` the repair on the routed database's parasitics, extracted in a session of their own (left out while the route holds violations), `finish` fill, netlist, GDS and SPEF |
 | `make four-state`, `scan-shift`, `slvt-share`, `slvt-final`, `floorplan-check`, `port_skew` | the project's own checks |
 | `make model` | both Murphi models (outside CI, about 4 minutes) |
 | `make picture` | the routed layout picture in `runs/` |
-| `make handoff` | the hand-off views of the routed block in `build/umbrail_xbar/handoff/` (`doc/integration.rst`) |
+| `make handoff`, `make eco-handoff` | the hand-off views of the routed base in `build/umbrail_xbar/handoff/` and of the 850 MHz revision in `build/umbrail_xbar_eco/handoff/` (`doc/integration.rst`) |
 | `make timing-850` | times a routed database at 1176.5 ps, a report for the 850 MHz revision |
 | `make eco-round1`, `eco-budget`, `eco-gds`, `eco-signoff` | the 850 MHz revision `umbrail_xbar_eco`: its repair round on the base's routed database, the 5% instance budget, its GDS and its sign-off (`signoff/umbrail_xbar_eco.toml`) |
 
