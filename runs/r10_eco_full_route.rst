@@ -84,3 +84,62 @@ Change for run 10b: ``flow/lib/scan_enable.tcl`` cuts every scan enable leaf
 whose worst slew on the extracted wires passes 75% of the 320 ps limit into
 groups of at most 12 loads within 15 um, each with a BUFx4f at its centre,
 ahead of repair_design. On run 9's route this cut 9 leaves into 98 groups.
+
+Run 10b: with the scan enable cut (commit b88eafe)
+--------------------------------------------------
+
+The same repair on the same route, with the 98 new scan enable groups first:
+62 nets over the slew limit with its margin (84 buffers), 137 cells resized
+for setup to +14.6 ps, 1,399 hold buffers to +10.0 ps; 1,718 cells new,
+resized or moved, 1,863 stale nets. Detailed route of the whole design:
+30,505, 3,596, 2,376, 67, 6, 5, 5 and 0 violations after passes 0 to 7,
+1 h 12 min on 8 threads (8 h 23 min of CPU, 23.0 GB peak), while a sign-off
+run of run 10a shared the machine.
+
+On the ECO's extracted parasitics: 108,050 instances, 22,697.9 um2, setup
++7.55 ps, hold +3.71 ps, no scan enable pin over the slew limit, and 3 slew
+pins on one net: a scan chain link of 120 um from
+``g_cpu[1].u_port.u_reorder.g_spare[1].data[64]_reg`` (an SDFHx1 at
+x 166 um, y 145 um) to ``g_cpu[3].u_port.u_reorder.g_spare[1].data[57]_reg``
+(y 25 um), 352 ps at its far end and 331 ps at the driver.
+
+Change (commit e89e048): the finish stage reads the ECO's SPEF, and swaps each
+driver of a pin over the slew limit to the SLVT twin of its cell (same
+footprint and pins, so the route and its parasitics stand). It swapped that
+one flop; the link then reads 309 ps at its far end and 285 ps at the
+driver, and no pin is over the limit. The final netlist has 101,571 cells,
+0.8% of them SLVT (``slvt_share``).
+
+Timing at 850 MHz on run 10b's final database (``make timing-850``): setup
+-35.45 ps, TNS -1.400 ns, 157 failing endpoints; hold clean.
+
+Sign-off of run 10a
+-------------------
+
+The whole ``signoff`` run on a copy of run 10a's final GDS and database (the
+project's configuration with ``[files]`` pointed at the copy, 5 cores), while
+run 10b routed. It was stopped after 1 h 25 min, once run 10b's GDS was ready,
+with clocks, sdc, constrained, exceptions, levels, goals, faults and record
+not yet reported. Every check that reported passed except:
+
+- electrical: slew at 22 (SS), 19 (TT) and 28 (FF) clock gate SE pins, worst
+  0.3887 ns at FF against 0.32, the pins that run 10b mends;
+- slack: no failing path; its two items failed only because the pending rows
+  of run 9's misses still stood.
+
+routing, drc, lvs, equiv, rtl, gatesim, macros, grid, placement, power, ir,
+parasitics, corners, crossings, bench, coverage and mutants passed.
+
+Sign-off of run 10b
+-------------------
+
+``make signoff SIGNOFF_ARGS=--record`` at commit e89e048, on run 10b's final
+GDS and database, with ``signoff/pending`` empty. The base's whole run took
+1 h 42 min on six cores beside the 850 MHz round::
+
+    SIGNOFF PASS umbrail_xbar: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures (``runs/signoff.csv``): setup slack +7.55 ps at SS (func), hold slack
++3.71 ps at FF, no router violation, no DRC violation, IR drop 1.75%, port
+registers 52.6 ps from the mean clock arrival, 101,571 placed cells,
+1,026,101 um of wire, 147.3 mW in the workload.

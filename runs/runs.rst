@@ -35,6 +35,10 @@ Run  Commit   Stage        WNS (ps)   TNS (ns)  Hold (ps) Overflow DRC    Area (
 9    6ee6f6a  route        -25.11     -0.161    -1.46     n/r      0      22,535      `r09_router_cost` (converged in 7 passes, 1 h 5 min)
 9    6ee6f6a  eco          -27.74     -0.196    +3.14     n/r      5,110  22,560      `r09_router_cost` (uncommitted DRT-1231 retry with a reroute of every net; not used)
 9    6ee6f6a  sign-off     -25.11     -0.161    -1.46     n/r      pass   22,535      `r09_router_cost` (layout checks on the route before the ECO)
+10a  b88eafe  eco          +4.01      0         +3.94     n/r      0      22,688      `r10_eco_full_route` (whole design routed again; 28 SE slew pins)
+10b  b88eafe  eco          +7.55      0         +3.71     n/r      0      22,698      `r10_eco_full_route` (scan enable leaves cut; 3 slew pins on one net)
+10b  e89e048  finish       +7.55      0         +3.71     n/r      0      22,698      `r10_eco_full_route` (one driver swapped to SLVT; no slew pin left)
+10b  e89e048  sign-off     +7.55      0         +3.71     n/r      0      22,509      `r10_eco_full_route` (whole run: SIGNOFF PASS)
 ==== ======== ============ ========== ========= ========= ======== ====== =========== ===================
 
 n/r: not reached or not read in that run. The DRC figures of the route rows of
@@ -55,6 +59,7 @@ Run  Commit   Database                 WNS (ps)   TNS (ns)  Failing   Hold (ps)
 8    cfd9bc9  ``6_final`` (no ECO)     -67.47     -6.235    389       n/r
 9    6ee6f6a  ``5_route``              -68.11     -5.759    338       -1.46
 10a  b88eafe  ``6_final``              -38.99     -1.725    162       0.00
+10b  e89e048  ``6_final``              -35.45     -1.400    157       0.00
 ==== ======== ======================== ========== ========= ========= =========
 
 Run 10a ran commit b88eafe's ECO scripts without the scan enable cut

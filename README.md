@@ -10,47 +10,45 @@ a reorder buffer. A 288-bit bus of the neighbouring block crosses the block
 through two flop stages. The block is closed flat on ASAP7 at 820 MHz and is
 then taken to 850 MHz by a timing ECO on the routed database.
 
-![Routed layout of run 9: macros in orange, supply straps in grey, signal wire on M2 to M4 in blue and on M5 to M7 in green](runs/layout.png)
+![Routed layout of run 10b: macros in orange, supply straps in grey, signal wire on M2 to M4 in blue and on M5 to M7 in green](runs/layout.png)
 
 The picture is made by `make picture` (`scripts/routed_picture.py`) from the
-routed database of run 9 (commit 6ee6f6a), before the ECO stage.
-`make picture-placed` draws the cell density of the placed database
-(`runs/place.png`).
+final database of run 10b (commit e89e048). `make picture-placed` draws the
+cell density of the placed database (`runs/place.png`).
 
-The design is **not signed off**. Run 9 (commit 6ee6f6a) is the first whole
-route without violations: the detailed router converged in seven passes,
-1 hour 5 minutes on 8 threads and 20 GB, after the clock tree lost its
-non-default rules (`runs/r09_router_cost.rst`). On that route, before the ECO
-stage, sign-off's layout checks pass (`routing`, `drc`, `lvs`, `placement`,
-`grid`); `slack` stays open at -25.11 ps setup and -1.46 ps hold, and
-`electrical` fails on 146 slew pins of the scan enable tree. The ECO stage's
-repair closes setup and hold in its own view, but its detailed route stopped
-on DRT-1231, and the stage is being changed to carry it (see Open items).
-Run 8 (commit cfd9bc9) is still the last whole `signoff` run. Each open item
-stands in `signoff/pending` with its figure and cause. The figures below come
-from the runs named in the table and are listed in `runs/runs.rst`.
+The base revision `umbrail_xbar` at 820 MHz is **signed off**: the whole
+`signoff` run on run 10b's GDS and database (commit e89e048, `make signoff
+SIGNOFF_ARGS=--record`) ended in `SIGNOFF PASS umbrail_xbar: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record`, with nothing in
+`signoff/pending`. Its figures are in `runs/signoff.csv`. Run 9 (commit
+6ee6f6a) gave the first route without violations; run 10 made the ECO stage
+carry its repair to a clean route by routing the whole design again from the
+guides (`runs/r10_eco_full_route.rst`). The 850 MHz revision
+`umbrail_xbar_eco` and the items that stay open are listed under Open items.
+The figures below come from the runs named in the table and are listed in
+`runs/runs.rst`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Detailed route violations | 0 | 0 after seven passes of the router, 1 h 5 min on 8 threads (run 8: 34,842 after its first pass, 1 h 52 min on 14 threads) | run 9 (6ee6f6a) |
-| Setup WNS / TNS at 820 MHz, SS | 0 / 0 | -25.11 ps / -0.161 ns on the extracted route before the ECO stage (flow's own report); -24.48 ps / -0.121 ns in sign-off on run 8, 14 endpoints, all at clock gate enables | run 9 (6ee6f6a), run 8 (cfd9bc9) |
-| Setup WNS / TNS at 850 MHz (ECO), SS | 0 / 0 | -67.47 ps / -6.235 ns, 389 endpoints, on run 8's extracted database timed at 1176.5 ps (`make timing-850`, a report, not a sign-off) | run 8's database (5b559b7) |
-| Hold at SS and FF | clean | -6.04 ps at FF, 13 endpoints at the macros' write data pins; clean at SS (sign-off) | run 8 (cfd9bc9) |
-| SLVT share of cells | at most 25% (20% held in the base) | 0.7% of the final netlist's cells (`slvt_share`) | run 8 (cfd9bc9) |
+| Detailed route violations | 0 | 0 (sign-off `routing`); the ECO stage's route of the whole design converged in eight passes, 1 h 12 min on 8 threads, 23.0 GB | run 10b (e89e048) |
+| Setup WNS / TNS at 820 MHz, SS | 0 / 0 | +7.55 ps at SS, +206.2 ps at TT, +299.0 ps at FF (sign-off, func); shift mode +4.02 ns | run 10b (e89e048) |
+| Setup WNS / TNS at 850 MHz (ECO), SS | 0 / 0 | base at 1176.5 ps: -35.45 ps / -1.400 ns, 157 endpoints (`make timing-850`); after ECO round 1: no failing endpoint on the round's extracted route (flow's report); the revision's sign-off: see Open items | run 10b (e89e048) |
+| Hold at SS and FF | clean | +3.71 ps at FF, +11.6 ps at TT, +19.8 ps at SS (sign-off, both modes) | run 10b (e89e048) |
+| SLVT share of cells | at most 25% (20% held in the base) | 0.8% of the final netlist's 101,571 cells (`slvt_share`); 0.93% after ECO round 1 | run 10b (e89e048) |
 | Header latency, input pin to output pin | at most 8 cycles | 6 | bench `test=latency` (cd8bd13) |
 | Output flits per cycle | 1.0 | 1.000 | bench `test=permutation` (cd8bd13) |
 | Output flits per cycle while a link mixes VC 1 and VC 2 | 1.0 (the same rule, for every packet whose flits have all arrived) | 1.0000 | bench `test=permutation` (6881461) |
 | CPU port read interval (64-byte reads) | at most 4 cycles | 4.000 | bench `test=workload` (cd8bd13) |
 | Switch allocation | one cycle | one cycle by construction (allocator and grant loop registered once) | RTL |
 | Pass-through latency | exactly 2 cycles | 2, checked on every cycle of every run | bench (cd8bd13) |
-| Port registers from the mean clock arrival | within 58 ps | -49.7 ps (SS), -28.7 ps (FF) for core_clk, -2.7 ps for reg_clk, extracted (`port_skew`) | run 8 (cfd9bc9) |
-| Static IR drop per rail | at most 3% (2.8% planned) | 1.15% on VDD, 1.75% on VSS (sign-off, fed over the M9 pins) | run 8 (cfd9bc9) |
-| Line and branch coverage | 90% | 99.7% and 99.7% | CI (bf3ca73) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | CI (6881461) |
-| Placed cells | about 50,000 (an estimate) | 85,325 standard cells placed, 106,469 instances after global route with the tree, hold and repair buffers, taps and macros; 79,432 cells synthesized, within sign-off's ceiling of 100,000 | run 7 (8dada2a), run 9 (6ee6f6a) |
-| Utilization at the floorplan | 46% | 46.55% (`check_floorplan` on run 8's database) | run 8 (cfd9bc9) |
+| Port registers from the mean clock arrival | within 58 ps | 52.6 ps worst (sign-off's `port_skew_ns`) | run 10b (e89e048) |
+| Static IR drop per rail | at most 3% (2.8% planned) | 1.75% on the worst rail, 12.3 mV (sign-off, fed over the M9 pins) | run 10b (e89e048) |
+| Line and branch coverage | 90% | 99.7% and 99.7% (sign-off `coverage`) | run 10b (e89e048) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (sign-off `mutants`) | run 10b (e89e048) |
+| Placed cells | about 50,000 (an estimate) | 101,571 cells in the final netlist (sign-off's `placed_cells`), 73,318 logic cells, 21,748 flops; 79,412 cells synthesized, within sign-off's ceiling of 100,000 | run 10b (e89e048) |
+| Utilization at the floorplan | 46% | 46.55% (`check_floorplan` on run 8's database); die 252.612 x 169.830 um, 42,901 um2, within the 43,500 um2 goal | run 8 (cfd9bc9), run 10b (e89e048) |
 
 ## RTL freeze
 
@@ -123,30 +121,32 @@ Each script was seen to fail once on a bad input.
 
 These are the items not met or not yet measured.
 
-* The ECO stage of run 9 has not yet produced a database. Its repair closes
-  setup and hold on the extracted route in its own view, but the detailed
-  route that follows stops on DRT-1231 at pins of unchanged flops beside new
-  cells (for example `g_cpu[1].u_port.u_buffer.g_side[16].side[2]_reg/SE`).
-  The stage now takes the wires off the named cell's nets and its
-  neighbours' and routes again, up to eight times; routing every net again
-  left 5,110 violations (`runs/r09_router_cost.rst`). Until it finishes,
-  the slack and slew rows of `signoff/pending` carry the route's figures
-  before the ECO: setup -25.11 ps (18 endpoints at the input buffers' clock
-  gate enables), hold -1.46 ps at FF, 146 slew pins on the scan enable tree.
-* The last whole `signoff` run is run 8's (commit cfd9bc9). On run 9's route
-  (before the ECO stage) only the layout checks ran: routing, drc, lvs,
-  placement and grid pass; slack is open and electrical fails on slew.
-* The 850 MHz revision has its scripts, configuration and budget check, but
-  no round has run on a clean base. On run 8's database at 1176.5 ps, setup
-  misses by 67.47 ps at 389 endpoints, all behind the allocator's credit
-  registers; a trial round without its detailed route closed it in the
-  repair's own view with 500 instances (0.5%). The ECO's SDC keeps the
-  catch-all's 36.6 ps of setup uncertainty, because a named clock entry may
-  only tighten the locked one.
+* The 850 MHz revision `umbrail_xbar_eco` has run its first round on run
+  10b's final database (`eco/round1.tcl`, `build/umbrail_xbar_eco/reports/eco_round1.txt`):
+  92 cells added and 158 resized, 250 of 101,591 (0.25%, against the 5%
+  budget of 5,079), SLVT at 0.93%. On the round's own extracted route setup
+  at SS and hold at FF have no failing endpoint at 1176.5 ps (from -35.45 ps,
+  157 endpoints). Its whole `signoff` run had not ended when this was
+  written; until it has, the revision is not signed off. The finish stage's
+  SLVT swaps for slew are counted by sign-off's `frozen` figures but not by
+  the round's report, which `scripts/eco_budget.py` reads.
+* Release 1.0 is not made: `signoff run ... --release` has not been run for
+  either revision, and the revision's sign-off is still open.
+* `make signoff` has not been run from a clean checkout in one piece. Run 10b
+  took run 9's route (commit 6ee6f6a, built by make from committed files in an
+  earlier session) and ran the ECO stage, finish, both sign-offs and the
+  base's hand-off views (`make handoff`, read-back check passed) from commit
+  e89e048. `make eco-handoff` has not been run.
+* The ECO stage and the 850 MHz round route the whole design again after
+  their repair (about 1 h 10 min on 8 threads), not only the nets they
+  touched. The router's incremental route stopped with DRT-1231 on an
+  unchanged pin, and the cause inside the router was not found
+  (`runs/r10_eco_full_route.rst`).
 * The clock gate enables of the input buffers (`u_next_gate`) stay the
   critical paths at both frequencies: about a nanosecond of allocator logic
   from the credit registers, launched about 150 ps later in the tree than the
-  gate copies are clocked. The repair closes them by sizing at 820 MHz; no
+  gate copies are clocked. The ECO repair closes them by sizing and threshold
+  swaps (137 cells in the base's ECO stage, 158 in the 850 MHz round); no
   structural change has been made.
 * CI takes 25 to 27 minutes against its 20-minute aim.
 * The mutant check leaves 2 of 30 survivors (28 caught). Both change
