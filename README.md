@@ -102,8 +102,9 @@ to override that setting, so run 9's global and detailed route ran on 8
 threads, not the 12 and 14 that the makefile named then.
 
 CI took 25 minutes on a clean clone (commit ec15770, alone on the machine), and
-27 minutes for commit 6881461 beside a global and detailed route, against its
-20-minute aim. Global placement (17 minutes on 8 threads) is its longest step.
+27 minutes for commits 6881461 and 6f1a94d beside a route or a sign-off run,
+against its 20-minute aim. Global placement (17 minutes on 8 threads) is its
+longest step.
 
 ## Own checks
 
@@ -126,8 +127,11 @@ These are the items not met or not yet measured.
   92 cells added and 158 resized, 250 of 101,591 (0.25%, against the 5%
   budget of 5,079), SLVT at 0.93%. On the round's own extracted route setup
   at SS and hold at FF have no failing endpoint at 1176.5 ps (from -35.45 ps,
-  157 endpoints). Its whole `signoff` run had not ended when this was
-  written; until it has, the revision is not signed off. The finish stage's
+  157 endpoints). Its whole `signoff` run (commit e89e048) had passed every
+  check that had reported (slack 36 of 36 at 1176.5 ps, electrical, frozen,
+  equiv, routing, drc, lvs among them, `runs/r11_eco_round1.rst`) when this
+  was written, but clocks, sdc, constrained, exceptions, goals and record had
+  not reported, so the revision is **not signed off**. The finish stage's
   SLVT swaps for slew are counted by sign-off's `frozen` figures but not by
   the round's report, which `scripts/eco_budget.py` reads.
 * Release 1.0 is not made: `signoff run ... --release` has not been run for
@@ -136,7 +140,8 @@ These are the items not met or not yet measured.
   took run 9's route (commit 6ee6f6a, built by make from committed files in an
   earlier session) and ran the ECO stage, finish, both sign-offs and the
   base's hand-off views (`make handoff`, read-back check passed) from commit
-  e89e048. `make eco-handoff` has not been run.
+  e89e048, and the revision's views (`make eco-handoff`, read-back check
+  passed, SDC with the 1176.5 ps period in its first line) from commit 6f1a94d.
 * The ECO stage and the 850 MHz round route the whole design again after
   their repair (about 1 h 10 min on 8 threads), not only the nets they
   touched. The router's incremental route stopped with DRT-1231 on an
