@@ -40,8 +40,10 @@ define eco_stage
 	@printf '%s\n' 'source $(SETUP)' 'source flow/lib/common.tcl' 'source flow/lib/scan.tcl' \
 	  'set build_dir $(ECO_DIR)' 'set ::clock_tree_built 1' 'source flow/lib/repair_vt.tcl' \
 	  'source eco/common.tcl' $(2) > $(ECO_DIR)/$(1).tcl
+	@date +%s > $(ECO_DIR)/logs/$(1).start
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(ECO_DIR)/logs/$(1).log $(ECO_DIR)/$(1).tcl
 	@test -s $@ || { echo "$(1): $@ was not written"; exit 1; }
+	$(call stage_time,$(ECO_DIR),$(1),$(THREADS))
 endef
 
 $(ECO_DIR)/eco_round1.odb: private override THREADS = $(ROUTE_THREADS)

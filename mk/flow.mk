@@ -53,15 +53,27 @@ define openroad_stage
 	@mkdir -p $(BUILD_DIR)/logs
 	@printf '%s\n' 'source $(SETUP)' 'source flow/lib/common.tcl' 'source flow/lib/scan.tcl' $(2) \
 	  'report_stage $(1)' > $(BUILD_DIR)/$(1).tcl
+	@date +%s > $(BUILD_DIR)/logs/$(1).start
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_DIR)/logs/$(1).log $(BUILD_DIR)/$(1).tcl
 	@test -s $@ || { echo "$(1): $@ was not written"; exit 1; }
+	$(call stage_time,$(BUILD_DIR),$(1),$(THREADS))
+endef
+
+# Each stage appends its wall time, and the thread count of an OpenROAD stage, to
+# logs/stage_times.txt in its build folder.
+comma := ,
+define stage_time
+	@echo "$(2) $$(( $$(date +%s) - $$(cat $(1)/logs/$(2).start) )) s, ended $$(date -u +%FT%TZ)$(if $(3),$(comma) $(3) threads)" \
+	  >> $(1)/logs/stage_times.txt
 endef
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.sig
 	@mkdir -p $(BUILD_DIR)/logs
+	@date +%s > $(BUILD_DIR)/logs/1_synth.start
 	$(YOSYS) -q -l $(BUILD_DIR)/logs/1_synth.log -c flow/synth.tcl
 	@grep "Chip area" $(BUILD_DIR)/reports/1_synth.stat.txt
 	python3 scripts/slvt_share.py $@ $(SLVT_LIMIT)
+	$(call stage_time,$(BUILD_DIR),1_synth)
 
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.sig
 	$(call openroad_stage,2_floorplan,'load_netlist' 'source flow/lib/floorplan.tcl')
