@@ -8,9 +8,14 @@ the north and south edges, the I/O port and the pass-through input on the west
 edge, and the uplink and the pass-through output on the east edge. Port
 behaviour is defined in ``doc/interface.rst``.
 
-The block is not signed off yet. The views below come from run 8's routed
-database, and everything that is still open in that database is listed under
-Open items.
+The block comes in two revisions with the same netlist logic, pins, macros,
+power grid and clock tree. The base revision ``umbrail_xbar`` runs
+``core_clk`` at 820 MHz and is run 10b's routed database (commit e89e048,
+``runs/r10_eco_full_route.rst``), which passed ``signoff`` whole. The 850 MHz
+revision ``umbrail_xbar_eco`` is a timing ECO on that database (round 1,
+``eco/round1.tcl``, ``runs/r11_eco_round1.rst``): 92 cells added and 158
+resized, 250 of 101,591 instances. Its sign-off state is given under Open
+items. The figures below name the revision that they were measured on.
 
 Views
 -----
@@ -42,9 +47,11 @@ File                        Contents
 ``umbrail_xbar_FF.spef``    Parasitics of the routed block for the fast corner
 =========================== ===================================================
 
-On run 8's database the target wrote a GDS of 153.5 MB, a LEF of 0.56 MB,
-a netlist of 15.6 MB, models of 2.8 MB and two SPEF files of 200.5 MB. It took
-between 11 and 15 minutes on two threads, and no session held more than 3.2 GB.
+On run 10b's database the target wrote a GDS of 161.2 MB, a LEF of 0.56 MB,
+a netlist of 15.7 MB, models of 2.8 MB and two SPEF files of 194.9 MB, in
+14 minutes; on round 1's database the same files within 0.3 MB of those, in
+16 minutes. Each session's log reports one thread. Both read-back checks
+passed.
 
 Outline and pins
 ----------------
@@ -61,8 +68,9 @@ on M4 or M5 is 0.024 um wide and 0.096 um deep, one on M6 or M7 0.032 um wide
 and 0.128 um deep. Every bus runs in bit order, west to east on the north and
 south edges and north to south on the west and east edges.
 
-The sides and positions below were listed from run 8's routed database by
-``scripts/pin_sides.tcl``. Positions are in um from the die's west edge for
+The sides and positions below were listed from run 10b's routed database by
+``scripts/pin_sides.tcl``; its listing of round 1's database is the same, line
+for line. Positions are in um from the die's west edge for
 the north and south sides and from its south edge for the west and east sides.
 
 ====== ===== ======== ==========================================================
@@ -130,7 +138,9 @@ Clock        Period                     Setup        Hold
 
 The SDC sets ``core_period`` to 1219.5 unless it is already set, so the
 850 MHz revision is timed by setting ``core_period`` to 1176.5 before the SDC
-is read. The uncertainty stays at 36.6 ps at 850 MHz. Derates are 5% early
+is read; the revision's hand-off SDC does so in its first line. The setup
+uncertainty stays at 36.6 ps at 850 MHz in the SDC, above the 35.3 ps (3% of
+the period) that the revision's sign-off configuration sets. Derates are 5% early
 and late on cells and nets, and 10% on the register-file macro, which has only
 a typical view.
 
@@ -140,15 +150,18 @@ arcs. The mean arrival at the registers was measured in the same run with the
 SDC's driving cell on the clock pin and its derates, which the model arcs
 leave out, so it can lie above the longest tree path.
 
-============ ====== ================= ================= ===================
-Clock        Corner Tree path, min    Tree path, max    Mean arrival at the
-                    (rise)            (rise)            registers
-============ ====== ================= ================= ===================
-``core_clk`` SS     313.8 ps          412.3 ps          404.6 ps
-``core_clk`` FF     202.3 ps          272.7 ps          246.2 ps
-``reg_clk``  SS     80.0 ps           88.1 ps           99.3 ps
-``reg_clk``  FF     49.2 ps           55.7 ps           59.4 ps
-============ ====== ================= ================= ===================
+The table gives run 10b's views, and round 1's in brackets where they
+differ.
+
+============ ====== ================== ================== ====================
+Clock        Corner Tree path, min     Tree path, max     Mean arrival at the
+                    (rise)             (rise)             registers
+============ ====== ================== ================== ====================
+``core_clk`` SS     320.9 ps (320.1)   429.9 ps (427.9)   413.8 ps (413.5)
+``core_clk`` FF     205.3 ps (204.8)   284.0 ps (282.2)   250.3 ps (250.1)
+``reg_clk``  SS     80.7 ps            88.4 ps (88.5)     100.2 ps
+``reg_clk``  FF     49.7 ps            56.0 ps            59.8 ps
+============ ====== ================== ================== ====================
 
 Port budgets
 ------------
@@ -157,9 +170,11 @@ A budget is the input or output delay that the block leaves to the chip, as a
 share of the period of the clock that times the port. The block's own part
 counts from the mean clock arrival at its registers. The hand-off SDC names
 that point as a reference pin, the clock pin of the register nearest the mean
-at both corners. In run 8 these were
-``g_cpu[0].u_port.u_table.entry_base[71]_reg/CLK`` for ``core_clk`` and
-``reg_rdata[27]_reg/CLK`` for ``reg_clk``. Every port has a minimum input and
+at both corners. In run 10b these are
+``u_io.u_buffer.g_vc[0].head[53]_reg/CLK`` for ``core_clk`` and
+``reg_access_wdata[18]_reg/CLK`` for ``reg_clk``; in round 1,
+``g_cpu[0].u_port.u_buffer.g_side[17].side[3]_reg/CLK`` and the same
+``reg_clk`` pin. Every port has a minimum input and
 output delay of 0.
 
 =========================== ======= ============ ============ ============
@@ -177,8 +192,10 @@ Ports                       Share   820 MHz      850 MHz      Load
 
 Each output is loaded as the last column gives, and every input is driven by
 ``BUFx4_ASAP7_75t_R``. Each core port has a register at the pin, and the
-worst port register stood 49.7 ps from the mean arrival in run 8 (``core_clk``
-at SS, ``make port_skew``), within the 58 ps that the tree is held to.
+worst port register stood 52.6 ps from the mean arrival in run 10b
+(``core_clk`` at SS, ``make port_skew`` and sign-off's ``clocks`` check),
+within the 58 ps that the tree is held to and sign-off's 61.0 ps (5% of the
+820 MHz period).
 
 The reset pins and the crossings between the clocks have no budget.
 ``core_rst_n`` and ``reg_rst_n`` are bounded by one core period from the pin,
@@ -259,8 +276,8 @@ All flops are scan flops (SDFH) on eight chains. ``scan_en`` high shifts them
 and is held low in functional mode, where the hand-off SDC sets it to 0 by
 case analysis. It also drives the test enable of every clock gate. Shift mode
 runs both clocks at 100 MHz, with 5,000 ps budgets on every data port
-(``constraints/umbrail_xbar_shift.sdc``). The chains of run 8 (its tree
-stage's chain file) are these.
+(``constraints/umbrail_xbar_shift.sdc``). The chains of run 10b (its tree
+stage's chain file, which the 850 MHz revision keeps) are these.
 
 ======= ============== =============== ============ ======
 Chain   Input          Output          Clock        Flops
@@ -292,8 +309,9 @@ only.
 The specification's limit is 3% static drop per rail at 0.63 V, and the base
 revision was planned for 2.8% (``doc/plan.rst``, Power grid). Sign-off feeds
 the block at its M9 pins, with 1.5 mW for each of the 20 macros and the
-activity of the bench's ``workload`` run. In run 8 it measured 1.15% on
-``VDD`` and 1.75% on ``VSS``. That is the block's own drop from its pins, and
+activity of the bench's ``workload`` run. In run 10b's sign-off it measured
+1.15% on ``VDD`` and 1.75% on ``VSS`` (12.3 mV, at a macro of the south-east
+CPU port). That is the block's own drop from its pins, and
 the chip's grid up to the pins comes on top.
 
 Timing views and corners
@@ -325,40 +343,30 @@ a voltage map, as the kit's libraries do.
 The check step read both models back and compared their arcs. Means are of the
 first table entry of each arc.
 
-================================ ====== =========== ===========
-Arcs                             Count  SS          FF
-================================ ====== =========== ===========
-Clock to output (rising edge)    1,661  548.58 ps   320.08 ps
-Setup of inputs                  1,701  -149.01 ps  -128.24 ps
-Hold of inputs                   1,698  214.78 ps   161.39 ps
-================================ ====== =========== ===========
+============================= ====== ================== ==================
+Arcs                          Count  SS, run 10b        FF, run 10b
+                                     (round 1)          (round 1)
+============================= ====== ================== ==================
+Clock to output (rising edge) 1,661  558.21 ps (558.10) 324.77 ps (324.61)
+Setup of inputs               1,701  -150.59 ps         -128.88 ps
+                                     (-150.13)          (-128.54)
+Hold of inputs                1,698  216.44 ps (215.92) 161.95 ps (161.54)
+============================= ====== ================== ==================
 
 The sessions that wrote the models timed the block itself with the model SDC.
-Its worst setup slack was -24.34 ps at SS and its worst hold slack -6.04 ps at
-FF, which the models carry (see Open items).
+On run 10b at 1219.5 ps the worst setup slack was +7.69 ps at SS and the worst
+hold slack +3.71 ps at FF; on round 1 at 1176.5 ps, +5.47 ps and +6.22 ps.
+Hold inside the block is thin at FF. Where the chip times the block flat, or
+applies its own derates to the models' arcs, hold at the block's register
+inputs should be read again there.
 
 Open items
 ----------
 
-The block is not signed off. Run 8's ``signoff`` run ended in ``SIGNOFF FAIL``
-and every failure stands in ``signoff/pending``. The hand-off views of that
-database carry these items.
-
-* Detailed routing stops after the router's first pass, which left 34,842
-  violations. They stand in the GDS as 2,394 shorts (``lvs``) and as the
-  ``drc`` failures, mostly V1 enclosures by M2 (20,515).
-* Fifty M2 wires of the database are missing from the GDS, and their cause
-  has not been traced. The ECO stage also extracts before it writes its
-  database, and extraction drops the router's patches, so no wire of the
-  database has one.
-* Setup misses by 24.48 ps at SS at the input buffers' clock gate enables
-  (14 endpoints, TNS -0.121 ns). Hold misses by 6.04 ps at FF at 13 write data
-  pins of the macros, whose typical-only view makes that figure an estimate.
-* 168 pins reach up to 0.375 ns of slew at SS against 0.32 ns, and one cell
-  drives 23.24 fF against 23.04 fF.
-* The ECO stage leaves its repair out while the route holds violations, so
-  the 850 MHz revision does not exist yet. The 850 MHz budgets above follow
-  from the SDC and have not been timed on a routed database.
+The base revision passed its whole ``signoff`` run (``SIGNOFF PASS``, 28
+checks) on run 10b at commit e89e048, recorded in ``runs/signoff.csv`` at
+commit 6f1a94d. The state of the 850 MHz revision's sign-off and of release
+1.0 is kept in the README.
 
 These items concern the views themselves.
 
@@ -367,3 +375,4 @@ These items concern the views themselves.
 * The LEF abstract carries no antenna figures, so nets that cross the block's
   edge are not judged for antennas at the chip.
 * The chain order file is not part of the hand-off.
+* The models carry no derates (see Timing views and corners).
