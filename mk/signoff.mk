@@ -77,3 +77,19 @@ signoff-base: $(BUILD_DIR)/6_final.gds
 	done; \
 	echo "signoff: $$failed of $(words signoff $(OWN_CHECKS)) failed"; \
 	test $$failed -eq 0
+
+# RELEASE
+# Both revisions' whole sign-off runs with the release bars, where an open item fails, side by
+# side, each into a folder of its own. The builds come first and are remade only if their
+# inputs changed; the release runs themselves build nothing.
+RELEASE_JOBS ?= 7
+RELEASE_OUT := build/signoff/release
+.PHONY: release release-$(DESIGN) release-$(ECO_DESIGN)
+
+release: $(BUILD_DIR)/6_final.gds $(ECO_DIR)/6_final.gds
+	@$(MAKE) --no-print-directory -k -j 2 release-$(DESIGN) release-$(ECO_DESIGN)
+
+release-$(DESIGN) release-$(ECO_DESIGN): release-%:
+	@mkdir -p $(RELEASE_OUT)
+	@set -o pipefail; $(SIGNOFF) run signoff/$*.toml --release -j $(RELEASE_JOBS) --out $(RELEASE_OUT)/$* 2>&1 \
+	  | tee $(RELEASE_OUT)/$*.log
