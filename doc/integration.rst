@@ -14,8 +14,8 @@ power grid and clock tree. The base revision ``umbrail_xbar`` runs
 ``runs/r10_eco_full_route.rst``), which passed ``signoff`` whole. The 850 MHz
 revision ``umbrail_xbar_eco`` is a timing ECO on that database (round 1,
 ``eco/round1.tcl``, ``runs/r11_eco_round1.rst``): 92 cells added and 158
-resized, 250 of 101,591 instances. Its sign-off state is given under Open
-items. The figures below name the revision that they were measured on.
+resized, 250 of 101,591 instances. Both revisions passed ``signoff``; see
+Open items. The figures below name the revision that they were measured on.
 
 Views
 -----
@@ -365,8 +365,10 @@ Open items
 
 The base revision passed its whole ``signoff`` run (``SIGNOFF PASS``, 28
 checks) on run 10b at commit e89e048, recorded in ``runs/signoff.csv`` at
-commit 6f1a94d. The state of the 850 MHz revision's sign-off and of release
-1.0 is kept in the README.
+commit 6f1a94d. The 850 MHz revision passed its whole ``signoff`` run
+(``SIGNOFF PASS``, 29 checks: setup +5.33 ps at SS and hold +8.09 ps at FF at
+1176.5 ps, 0.26% of instances touched) from commit d7dd707, recorded at
+commit 56d172a. The release state of both revisions is kept in the README.
 
 These items concern the views themselves.
 

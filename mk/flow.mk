@@ -63,7 +63,7 @@ endef
 # logs/stage_times.txt in its build folder.
 comma := ,
 define stage_time
-	@echo "$(2) $$(( $$(date +%s) - $$(cat $(1)/logs/$(2).start) )) s, ended $$(date -u +%FT%TZ)$(if $(3),$(comma) $(3) threads)" \
+	@echo "$(2) $$(( $$(date +%s) - $$(cat $(1)/logs/$(2).start) )) s, ended $$(date -u +%FT%TZ)$(if $(3),$(comma) threads $(3))" \
 	  >> $(1)/logs/stage_times.txt
 endef
 

@@ -39,6 +39,10 @@ Run  Commit   Stage        WNS (ps)   TNS (ns)  Hold (ps) Overflow DRC    Area (
 10b  b88eafe  eco          +7.55      0         +3.71     n/r      0      22,698      `r10_eco_full_route` (scan enable leaves cut; 3 slew pins on one net)
 10b  e89e048  finish       +7.55      0         +3.71     n/r      0      22,698      `r10_eco_full_route` (one driver swapped to SLVT; no slew pin left)
 10b  e89e048  sign-off     +7.55      0         +3.71     n/r      0      22,509      `r10_eco_full_route` (whole run: SIGNOFF PASS)
+11   e89e048  eco round 1  n/r        n/r       n/r       n/r      0      n/r         `r11_eco_round1` (850 MHz revision; no failing endpoint at 1176.5 ps in the round's report)
+11   d7dd707  sign-off     +5.33      0         +8.09     n/r      0      22,521      `r11_eco_round1` (850 MHz revision at 1176.5 ps, whole run: SIGNOFF PASS)
+10b  56d172a  release      +7.55      0         +3.71     n/r      0      22,509      `r11_eco_round1` (base, ``signoff --release``: SIGNOFF PASS)
+11   56d172a  release      +5.33      0         +8.09     n/r      0      22,521      `r11_eco_round1` (850 MHz revision at 1176.5 ps, ``signoff --release``: SIGNOFF PASS)
 ==== ======== ============ ========== ========= ========= ======== ====== =========== ===================
 
 n/r: not reached or not read in that run. The DRC figures of the route rows of

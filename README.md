@@ -23,10 +23,31 @@ applicable: frozen, antenna, rebuilt, levels, faults, record`, with nothing in
 `signoff/pending`. Its figures are in `runs/signoff.csv`. Run 9 (commit
 6ee6f6a) gave the first route without violations; run 10 made the ECO stage
 carry its repair to a clean route by routing the whole design again from the
-guides (`runs/r10_eco_full_route.rst`). The 850 MHz revision
-`umbrail_xbar_eco` and the items that stay open are listed under Open items.
-The figures below come from the runs named in the table and are listed in
-`runs/runs.rst`.
+guides (`runs/r10_eco_full_route.rst`).
+
+The 850 MHz revision `umbrail_xbar_eco` is **signed off**: one ECO round on
+run 10b's routed database (`eco/round1.tcl`, `runs/r11_eco_round1.rst`) and
+the revision's whole `signoff` run (`make eco-signoff SIGNOFF_ARGS=--record`
+from commit d7dd707 on the round built at e89e048) ended in `SIGNOFF PASS
+umbrail_xbar_eco: 29 passed; not applicable: antenna, rebuilt, levels,
+faults, record`, with the instance budget and SLVT checks passed. Its figures
+were recorded at commit 56d172a.
+
+**Release 1.0 is commit 56d172a.** On that commit `make release` ran
+`signoff run ... --release` for both revisions side by side, on seven cores
+each, and both passed with nothing open in `signoff/pending`: `SIGNOFF PASS
+umbrail_xbar: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults` (1 h 30 min) and `SIGNOFF PASS umbrail_xbar_eco: 30 passed; not
+applicable: antenna, rebuilt, levels, faults` (1 h 47 min), each with its
+`record` check against `runs/signoff.csv`. The databases they judged were
+built by make from committed files (run 9's route at 6ee6f6a, run 10b's ECO
+stage and finish and the 850 MHz round at e89e048), and every stage
+signature computed on commit 56d172a equalled the one stored with its
+database. The release was not made from one `make signoff` on a clean
+checkout (see Open items).
+
+The items that stay open are listed under Open items. The figures below come
+from the runs named in the table and are listed in `runs/runs.rst`.
 
 ## Targets and results
 
@@ -34,17 +55,19 @@ The figures below come from the runs named in the table and are listed in
 |---|---|---|---|
 | Detailed route violations | 0 | 0 (sign-off `routing`); the ECO stage's route of the whole design converged in eight passes, 1 h 12 min on 8 threads, 23.0 GB | run 10b (e89e048) |
 | Setup WNS / TNS at 820 MHz, SS | 0 / 0 | +7.55 ps at SS, +206.2 ps at TT, +299.0 ps at FF (sign-off, func); shift mode +4.02 ns | run 10b (e89e048) |
-| Setup WNS / TNS at 850 MHz (ECO), SS | 0 / 0 | base at 1176.5 ps: -35.45 ps / -1.400 ns, 157 endpoints (`make timing-850`); after ECO round 1: no failing endpoint on the round's extracted route (flow's report); the revision's sign-off: see Open items | run 10b (e89e048) |
+| Setup WNS / TNS at 850 MHz (ECO), SS | 0 / 0 | +5.33 ps / 0 at SS, +189.1 ps at TT, +278.6 ps at FF (sign-off of `umbrail_xbar_eco`, func); the base before the round: -35.45 ps / -1.400 ns, 157 endpoints (`make timing-850`) | run 11 (round 1, e89e048; sign-off d7dd707) |
+| Hold at 850 MHz (ECO) | clean | +8.09 ps at FF, +15.8 ps at TT, +23.3 ps at SS (sign-off of `umbrail_xbar_eco`) | run 11 |
+| Instances touched by the ECO rounds | at most 5% | 0.26%: sign-off's `frozen` figures count 92 added, 158 resized and 14 moved (264 of 101,571); the round's report counts each cell once, 250 (`scripts/eco_budget.py`) | run 11 |
 | Hold at SS and FF | clean | +3.71 ps at FF, +11.6 ps at TT, +19.8 ps at SS (sign-off, both modes) | run 10b (e89e048) |
-| SLVT share of cells | at most 25% (20% held in the base) | 0.8% of the final netlist's 101,571 cells (`slvt_share`); 0.93% after ECO round 1 | run 10b (e89e048) |
+| SLVT share of cells | at most 25% (20% held in the base) | 0.8% of the final netlist's 101,571 cells (`slvt_share`); 0.9% of 101,663 after ECO round 1 | run 10b (e89e048), run 11 |
 | Header latency, input pin to output pin | at most 8 cycles | 6 | bench `test=latency` (cd8bd13) |
 | Output flits per cycle | 1.0 | 1.000 | bench `test=permutation` (cd8bd13) |
 | Output flits per cycle while a link mixes VC 1 and VC 2 | 1.0 (the same rule, for every packet whose flits have all arrived) | 1.0000 | bench `test=permutation` (6881461) |
 | CPU port read interval (64-byte reads) | at most 4 cycles | 4.000 | bench `test=workload` (cd8bd13) |
 | Switch allocation | one cycle | one cycle by construction (allocator and grant loop registered once) | RTL |
 | Pass-through latency | exactly 2 cycles | 2, checked on every cycle of every run | bench (cd8bd13) |
-| Port registers from the mean clock arrival | within 58 ps | 52.6 ps worst (sign-off's `port_skew_ns`) | run 10b (e89e048) |
-| Static IR drop per rail | at most 3% (2.8% planned) | 1.75% on the worst rail, 12.3 mV (sign-off, fed over the M9 pins) | run 10b (e89e048) |
+| Port registers from the mean clock arrival | within 58 ps | 52.6 ps worst (sign-off's `port_skew_ns`); 53.2 ps after ECO round 1 | run 10b (e89e048), run 11 |
+| Static IR drop per rail | at most 3% (2.8% planned) | 1.75% on the worst rail, 12.3 mV (sign-off, fed over the M9 pins); 1.80%, 12.6 mV after ECO round 1 at 850 MHz | run 10b (e89e048), run 11 |
 | Line and branch coverage | 90% | 99.7% and 99.7% (sign-off `coverage`) | run 10b (e89e048) |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (sign-off `mutants`) | run 10b (e89e048) |
 | Placed cells | about 50,000 (an estimate) | 101,571 cells in the final netlist (sign-off's `placed_cells`), 73,318 logic cells, 21,748 flops; 79,412 cells synthesized, within sign-off's ceiling of 100,000 | run 10b (e89e048) |
@@ -92,9 +115,11 @@ project's sign-off; only its `SIGNOFF PASS` verdict signs the design off.
 | `make handoff`, `make eco-handoff` | the hand-off views of the routed base in `build/umbrail_xbar/handoff/` and of the 850 MHz revision in `build/umbrail_xbar_eco/handoff/` (`doc/integration.rst`) |
 | `make timing-850` | times a routed database at 1176.5 ps, a report for the 850 MHz revision |
 | `make eco-round1`, `eco-budget`, `eco-gds`, `eco-signoff` | the 850 MHz revision `umbrail_xbar_eco`: its repair round on the base's routed database, the 5% instance budget, its GDS and its sign-off (`signoff/umbrail_xbar_eco.toml`) |
+| `make release` | both revisions' whole `signoff` runs with `--release` (an open item fails), side by side, into `build/signoff/release/` |
 
 The test command is `make test` (`.ci/run` calls it). Each stage of the flow is
-redone when the content of its inputs changes. `THREADS` sets the thread count
+redone when the content of its inputs changes, and appends its wall time to
+`logs/stage_times.txt` in its build folder. `THREADS` sets the thread count
 (4 by default). Global route, detailed route and the ECO always run on 8
 threads, whatever `THREADS` says, so that their results repeat (run 8's first
 detailed pass gave run 7's count exactly). A `THREADS` on the command line used
@@ -122,26 +147,25 @@ Each script was seen to fail once on a bad input.
 
 These are the items not met or not yet measured.
 
-* The 850 MHz revision `umbrail_xbar_eco` has run its first round on run
-  10b's final database (`eco/round1.tcl`, `build/umbrail_xbar_eco/reports/eco_round1.txt`):
-  92 cells added and 158 resized, 250 of 101,591 (0.25%, against the 5%
-  budget of 5,079), SLVT at 0.93%. On the round's own extracted route setup
-  at SS and hold at FF have no failing endpoint at 1176.5 ps (from -35.45 ps,
-  157 endpoints). Its whole `signoff` run (commit e89e048) had passed every
-  check that had reported (slack 36 of 36 at 1176.5 ps, electrical, frozen,
-  equiv, routing, drc, lvs among them, `runs/r11_eco_round1.rst`) when this
-  was written, but clocks, sdc, constrained, exceptions, goals and record had
-  not reported, so the revision is **not signed off**. The finish stage's
-  SLVT swaps for slew are counted by sign-off's `frozen` figures but not by
-  the round's report, which `scripts/eco_budget.py` reads.
-* Release 1.0 is not made: `signoff run ... --release` has not been run for
-  either revision, and the revision's sign-off is still open.
+* The round's report counts each touched cell once (250, a resized cell that
+  also moved counts as resized), while sign-off's `frozen` figures count the
+  14 resized cells that legalisation moved a second time (264, 0.26%). Both
+  lie far inside the 5% budget; `scripts/eco_budget.py` reads the round's
+  report.
 * `make signoff` has not been run from a clean checkout in one piece. Run 10b
-  took run 9's route (commit 6ee6f6a, built by make from committed files in an
-  earlier session) and ran the ECO stage, finish, both sign-offs and the
-  base's hand-off views (`make handoff`, read-back check passed) from commit
-  e89e048, and the revision's views (`make eco-handoff`, read-back check
-  passed, SDC with the 1176.5 ps period in its first line) from commit 6f1a94d.
+  took run 9's route (commit 6ee6f6a, built by make from committed files
+  earlier) and ran the ECO stage, finish, both sign-offs and the base's
+  hand-off views (`make handoff`, read-back check passed) from commit e89e048;
+  the revision's round and GDS were built at e89e048 and its views (`make
+  eco-handoff`, read-back check passed, SDC with the 1176.5 ps period in its
+  first line) at 6f1a94d. The whole chain has not been timed in one run. Its
+  measured parts alone come to 5 h 36 min: global placement 19.5 min (CI
+  clone of 6f1a94d), detailed route 1 h 05 min (run 9), the ECO stage's route
+  1 h 12 min (run 10b), the round's route 1 h 04 min (run 11) and the
+  revision's sign-off 1 h 55 min (the record run at d7dd707, on seven cores);
+  synthesis, the tree, global route, the repairs, the extractions and both
+  finish stages come on top. Each stage now writes its wall time to
+  `logs/stage_times.txt`, so that the next whole run measures every step.
 * The ECO stage and the 850 MHz round route the whole design again after
   their repair (about 1 h 10 min on 8 threads), not only the nets they
   touched. The router's incremental route stopped with DRT-1231 on an
