@@ -126,10 +126,11 @@ detailed pass gave run 7's count exactly). A `THREADS` on the command line used
 to override that setting, so run 9's global and detailed route ran on 8
 threads, not the 12 and 14 that the makefile named then.
 
-CI took 25 minutes on a clean clone (commit ec15770, alone on the machine), and
-27 minutes for commits 6881461 and 6f1a94d beside a route or a sign-off run,
-against its 20-minute aim. Global placement (17 minutes on 8 threads) is its
-longest step.
+CI took 23 min 25 s on a clean clone of commit a8a9126 with an empty HOME,
+alone on the machine, against its 20-minute aim (25 minutes for ec15770, and
+27 minutes for 6881461 and 6f1a94d beside a route or a sign-off run). Global
+placement is its longest step: 994 s on 8 threads in that run
+(`logs/stage_times.txt`), after 130 s of synthesis and 66 s of floorplan.
 
 ## Own checks
 
@@ -159,8 +160,8 @@ These are the items not met or not yet measured.
   the revision's round and GDS were built at e89e048 and its views (`make
   eco-handoff`, read-back check passed, SDC with the 1176.5 ps period in its
   first line) at 6f1a94d. The whole chain has not been timed in one run. Its
-  measured parts alone come to 5 h 36 min: global placement 19.5 min (CI
-  clone of 6f1a94d), detailed route 1 h 05 min (run 9), the ECO stage's route
+  measured parts alone come to 5 h 33 min: global placement 16.6 min (CI
+  clone of a8a9126), detailed route 1 h 05 min (run 9), the ECO stage's route
   1 h 12 min (run 10b), the round's route 1 h 04 min (run 11) and the
   revision's sign-off 1 h 55 min (the record run at d7dd707, on seven cores);
   synthesis, the tree, global route, the repairs, the extractions and both
@@ -177,7 +178,7 @@ These are the items not met or not yet measured.
   gate copies are clocked. The ECO repair closes them by sizing and threshold
   swaps (137 cells in the base's ECO stage, 158 in the 850 MHz round); no
   structural change has been made.
-* CI takes 25 to 27 minutes against its 20-minute aim.
+* CI takes 23 to 27 minutes against its 20-minute aim; global placement alone takes 16.6 minutes of it.
 * The mutant check leaves 2 of 30 survivors (28 caught). Both change
   behaviour that `doc/interface.rst` states as not specified: `reg_rdata`
   outside a read, and whether an abandoned write is performed across
