@@ -160,12 +160,15 @@ These are the items not met or not yet measured.
   the revision's round and GDS were built at e89e048 and its views (`make
   eco-handoff`, read-back check passed, SDC with the 1176.5 ps period in its
   first line) at 6f1a94d. The whole chain has not been timed in one run. Its
-  measured parts alone come to 5 h 33 min: global placement 16.6 min (CI
-  clone of a8a9126), detailed route 1 h 05 min (run 9), the ECO stage's route
-  1 h 12 min (run 10b), the round's route 1 h 04 min (run 11) and the
-  revision's sign-off 1 h 55 min (the record run at d7dd707, on seven cores);
-  synthesis, the tree, global route, the repairs, the extractions and both
-  finish stages come on top. Each stage now writes its wall time to
+  measured parts alone come to 6 h 07 min: global placement 16.6 min (CI
+  clone of a8a9126), the tree stage 13 min 14 s on 4 threads and global route
+  with its repair 20 min 56 s on 8 threads (a scratch clone of 36107b6
+  started from the stored placement; both databases came out byte for byte
+  equal to the stored ones), detailed route 1 h 05 min (run 9), the ECO
+  stage's route 1 h 12 min (run 10b), the round's route 1 h 04 min (run 11)
+  and the revision's sign-off 1 h 55 min (the record run at d7dd707, on seven
+  cores); synthesis, detailed placement, the ECO repairs, the extractions and
+  both finish stages come on top. Each stage now writes its wall time to
   `logs/stage_times.txt`, so that the next whole run measures every step.
 * The ECO stage and the 850 MHz round route the whole design again after
   their repair (about 1 h 10 min on 8 threads), not only the nets they
