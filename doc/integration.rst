@@ -24,33 +24,44 @@ Views
 ``build/umbrail_xbar/handoff/`` (``HANDOFF_DIR``). It takes the database, GDS
 and netlist of the finish stage, or those named by ``HANDOFF_DB``,
 ``HANDOFF_GDS`` and ``HANDOFF_NETLIST``. The views are built and never
-committed. The last step reads them back in a plain OpenSTA session
-(``scripts/handoff_check.tcl``) and the target fails if a view is missing or
-does not match the netlist.
+committed. The last step reads them back in plain OpenSTA sessions
+(``scripts/handoff_check.tcl``), one for each mode's SDC, and the target fails
+if a view is missing or does not match the netlist: the SDC must read without
+a warning, with both clocks propagated and ``scan_en`` held at the mode's
+value; the chain file must list every flop of the netlist once, in chains that
+match their headers; the LEF and both models must have every port as a pin.
+The check was seen to fail on three bad copies of run 10b's views
+(``tests/cases/handoff_bad_views.sh``): a shift SDC with ``scan_en`` held at 0,
+a chain file short of one flop, and a functional SDC without clock
+propagation.
 
 ``make eco-handoff`` writes the same views of the 850 MHz revision into
 ``build/umbrail_xbar_eco/handoff/``, from that revision's finish stage. Each of
-its sessions sets ``core_period`` to 1176.5 before the SDC, and its stand-alone
-SDC sets it in its first line.
+its sessions sets ``core_period`` to 1176.5 before the SDC, and its
+functional stand-alone SDC sets it in its first line. Its shift SDC keeps the
+shift mode's own 10 ns periods.
 
-=========================== ===================================================
-File                        Contents
-=========================== ===================================================
-``umbrail_xbar.gds``        Layout, a copy of the finish stage's GDS
-``umbrail_xbar.lef``        Abstract from ``write_abstract_lef
-                            -bloat_occupied_layers``
-``umbrail_xbar.v``          Final netlist, without physical-only cells
-``umbrail_xbar.sdc``        Functional-mode constraints that stand alone
-``umbrail_xbar_SS.lib``     Timing model at the slow corner
-``umbrail_xbar_FF.lib``     Timing model at the fast corner
-``umbrail_xbar_SS.spef``    Parasitics of the routed block for the slow corner
-``umbrail_xbar_FF.spef``    Parasitics of the routed block for the fast corner
-=========================== ===================================================
+================================ ===========================================================
+File                             Contents
+================================ ===========================================================
+``umbrail_xbar.gds``             Layout, a copy of the finish stage's GDS
+``umbrail_xbar.lef``             Abstract from ``write_abstract_lef -bloat_occupied_layers``
+``umbrail_xbar.v``               Final netlist, without physical-only cells
+``umbrail_xbar.sdc``             Functional-mode constraints that stand alone
+``umbrail_xbar_shift.sdc``       Shift-mode constraints that stand alone
+``umbrail_xbar.scan_chains.txt`` Scan chains in shift order (see Scan)
+``umbrail_xbar_SS.lib``          Timing model at the slow corner
+``umbrail_xbar_FF.lib``          Timing model at the fast corner
+``umbrail_xbar_SS.spef``         Parasitics of the routed block for the slow corner
+``umbrail_xbar_FF.spef``         Parasitics of the routed block for the fast corner
+================================ ===========================================================
 
 On run 10b's database the target wrote a GDS of 161.2 MB, a LEF of 0.56 MB,
 a netlist of 15.7 MB, models of 2.8 MB and two SPEF files of 194.9 MB, in
 14 minutes; on round 1's database the same files within 0.3 MB of those, in
-16 minutes. Each session's log reports one thread. Both read-back checks
+16 minutes. Each session's log reports one thread. With the shift SDC and the
+chain file added, the target took 13 minutes on run 10b's database and 15 on
+round 1's, each session on four threads, and all four read-back sessions
 passed.
 
 Outline and pins
@@ -60,7 +71,9 @@ The LEF gives the block as ``CLASS BLOCK`` of 252.612 x 169.830 um with 3,370
 pins, the 3,368 signal ports and ``VDD`` and ``VSS``. Its obstructions cover
 the whole outline on M1 to M9 and on the threshold-voltage implant layers, so
 the chip routes nothing over the block and reaches it only at its pins. The
-abstract carries no antenna figures.
+abstract carries no antenna figures: the kit's technology LEF has no antenna
+rules and its cell LEFs no antenna areas, and sign-off's ``antenna`` check
+finds nothing to judge (``the kit has no antenna rules``).
 
 Signal pins stand on the die edge, one pin per two tracks. North and south
 pins alternate between M5 and M7, west and east pins between M4 and M6. A pin
@@ -289,8 +302,26 @@ Chain   Input          Output          Clock        Flops
 
 No chain mixes the two clocks. The chain order is fixed once the clock tree is
 built, leaf by leaf, and is written beside the databases as
-``4_cts.scan_chains.txt``. SDFH has only an inverted output, so the links
-between flops invert, and ``make scan-shift`` traces the parity of each chain.
+``4_cts.scan_chains.txt``, which the hand-off copies as
+``umbrail_xbar.scan_chains.txt``. Each chain starts with a line ``chain N
+CLOCK FLOPS scan_in[N] scan_out[N]``, followed by its flops' instance names,
+one a line, from the scan input to the scan output. SDFH has only an inverted
+output, so the links between flops invert, and ``make scan-shift`` traces the
+parity of each chain.
+
+The shift-mode SDC is handed off as ``umbrail_xbar_shift.sdc``, written in an
+OpenROAD session of its own with ``scan_en`` held at 1, and its port budgets
+count from the register that this session found nearest the mean arrival. On
+run 10b's database that was ``g_cpu[3].u_port.out_flit[8]_reg/CLK`` for
+``core_clk`` (mean arrival 411.6 ps at SS) and
+``reg_access_wdata[18]_reg/CLK`` for ``reg_clk`` (100.2 ps), against
+``u_io.u_buffer.g_vc[0].head[53]_reg/CLK`` (413.8 ps) and the same
+``reg_clk`` register in the functional session. Round 1's shift SDC differs
+from the base's only in its ``core_clk`` register,
+``g_cpu[0].u_port.out_flit[116]_reg/CLK`` (411.3 ps). OpenSTA passes no rising
+edge through a clock gate whose test enable is held at 1 (``signoff help
+closing``), so a chip that times shift mode in OpenSTA leaves the registers
+behind the clock gates untimed there; sign-off times them.
 
 Power
 -----
@@ -334,8 +365,8 @@ loads only its own corner, because with both corners loaded the fast model
 would take the slow clock-to-output. The model SDC is the hand-off SDC
 without its driving cells, since ``write_timing_model`` adds an input's
 driving cell to every arc from it, the clock pins included. Input and output
-delays and derates are not part of a model. We checked on a two-flop netlist
-that ``write_timing_model`` gives the same model with and without
+delays and derates are not part of a model: on a two-flop netlist
+``write_timing_model`` gave the same model with and without
 ``set_timing_derate``, so the chip's timing must apply its own derates to the
 block's arcs. The models give ``VDD`` and ``VSS`` as supply pins (pg_pin) with
 a voltage map, as the kit's libraries do.
@@ -372,9 +403,8 @@ commit 56d172a. The release state of both revisions is kept in the README.
 
 These items concern the views themselves.
 
-* Only the functional mode is handed off. The shift-mode SDC still sources
-  the sign-off tool's helper and has no stand-alone copy.
-* The LEF abstract carries no antenna figures, so nets that cross the block's
-  edge are not judged for antennas at the chip.
-* The chain order file is not part of the hand-off.
+* The LEF abstract carries no antenna figures; the kit has no antenna rules
+  to judge them by.
+* The shift-mode SDC takes its reference registers from OpenSTA's view of the
+  shift clock, which stops at the clock gates (see Scan).
 * The models carry no derates (see Timing views and corners).

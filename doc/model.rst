@@ -142,9 +142,9 @@ and each counterexample is a testbench case.
 **Bypass with a macro read in flight.** "Next due and nothing older held" read as "nothing older in
 the buffer" fails. The drain pointer moves on when the macro read of a flit is issued, so in the
 next cycle the following flit is next due while the older one comes out of the macro, and both need
-rsp_out (read of 3 flits, rsp_out held for flit 0). We decided that a flit goes straight out only at
-the drain pointer, with no macro read in flight and room in the rsp_out queue. At most one flit
-enters the queue per cycle.
+rsp_out (read of 3 flits, rsp_out held for flit 0). The design therefore lets a flit go straight
+out only at the drain pointer, with no macro read in flight and room in the rsp_out queue. At most
+one flit enters the queue per cycle.
 
 **Err status and the STT entry.** The STT entry is freed when the last flit of its read arrives, or
 at once for a miss, but that flit can wait in the buffer. A drain that reads err from the entry reads

@@ -15,7 +15,7 @@ flop stages. The block is closed flat on ASAP7 at 820 MHz and then taken to
 The windows and the three virtual channels come from section 3.3 of "Design
 and Implementation of the Godson-2E Multiprocessor Chipset", cut-through and
 split transactions from its section 2.4 and round-robin output arbitration
-from its section 2.1. We replace its retry handshake with credits. The ports,
+from its section 2.1. Credits replace its retry handshake. The ports,
 packet formats, registers and the rules that the testbench checks are in
 ``doc/interface.rst``.
 
@@ -173,7 +173,7 @@ Pins
 
 The port list gives 3,368 signal pins. North and south pins alternate on M5
 and M7, west and east pins on M4 and M6. The pin order follows each port's
-bit order. We take one pin per two tracks.
+bit order. Pins take one of every two tracks.
 
 ====== ======================================== ===== ========== ==============
 Side   Ports                                    Pins  Layers     Edge used
@@ -392,7 +392,7 @@ Run                 Purpose
 buffer), the other the STT and reorder pipeline cycle by cycle. They check
 credit conservation, in-order delivery, data and freedom from deadlock.
 
-Our own scripts cover what the sign-off command does not measure:
+The project's own scripts cover what the sign-off command does not measure:
 
 * scan shift simulation through all eight chains,
 * a four-state Icarus run in which no control output is unknown after reset,

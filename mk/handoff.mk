@@ -16,15 +16,22 @@ HANDOFF_VIEW := $(HANDOFF_DIR)/$(DESIGN)
 HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEW)_$(corner).spef)
 HANDOFF_LIB := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEW)_$(corner).lib)
 HANDOFF_MODEL_SDC := $(HANDOFF_DIR)/work/$(DESIGN)_model.sdc
+# The tree stage fixes the chain order, and the 850 MHz revision keeps the base's chains.
+HANDOFF_CHAINS ?= $(BUILD_DIR)/4_cts.scan_chains.txt
 HANDOFF_SCRIPTS = $(SETUP) flow/lib/common.tcl flow/lib/repair_vt.tcl flow/lib/handoff.tcl
 
-handoff: $(HANDOFF_VIEW).gds $(HANDOFF_VIEW).v $(HANDOFF_VIEW).lef $(HANDOFF_VIEW).sdc $(HANDOFF_SPEF) $(HANDOFF_LIB)
+handoff: $(HANDOFF_VIEW).gds $(HANDOFF_VIEW).v $(HANDOFF_VIEW).lef $(HANDOFF_VIEW).sdc $(HANDOFF_VIEW)_shift.sdc \
+  $(HANDOFF_VIEW).scan_chains.txt $(HANDOFF_SPEF) $(HANDOFF_LIB)
 	@mkdir -p $(HANDOFF_DIR)/logs
-	HANDOFF_DIR=$(HANDOFF_DIR) $(STA) -no_init -exit scripts/handoff_check.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/check.log
-	@grep -q '^handoff_check: PASS' $(HANDOFF_DIR)/logs/check.log
+	@failed=0; for mode in func shift; do \
+	    HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$$mode $(STA) -no_init -exit scripts/handoff_check.tcl 2>&1 \
+	      | tee $(HANDOFF_DIR)/logs/check_$$mode.log; \
+	    grep -q '^handoff_check: PASS' $(HANDOFF_DIR)/logs/check_$$mode.log || failed=$$((failed + 1)); \
+	done; test $$failed -eq 0
 	@ls -l $^
 
 # Each step runs in an OpenROAD session of its own, from a script written into the work folder.
+# The read-back check runs once for each mode, since a session holds one mode's SDC.
 define handoff_session
 	@mkdir -p $(HANDOFF_DIR)/work $(HANDOFF_DIR)/logs
 	@printf '%s\n' 'source $(SETUP)' 'source flow/lib/common.tcl' 'source flow/lib/repair_vt.tcl' \
@@ -45,6 +52,11 @@ $(HANDOFF_VIEW).v: $(HANDOFF_GDS) $(HANDOFF_NETLIST)
 	cp $(HANDOFF_NETLIST) $@.part
 	mv $@.part $@
 
+$(HANDOFF_VIEW).scan_chains.txt: $(HANDOFF_CHAINS)
+	@mkdir -p $(@D)
+	cp $< $@.part
+	mv $@.part $@
+
 # LAYOUT VIEWS
 $(HANDOFF_VIEW).lef $(HANDOFF_SPEF) &: $(HANDOFF_GDS) $(HANDOFF_DB) $(HANDOFF_SCRIPTS)
 	$(call handoff_session,layout,'set handoff_step layout')
@@ -57,6 +69,11 @@ $(HANDOFF_VIEW).sdc $(HANDOFF_MODEL_SDC) &: $(HANDOFF_SPEF) $(HANDOFF_DB) $(HAND
 	$(call handoff_session,constraints,'set handoff_step constraints')
 	@for view in $(HANDOFF_VIEW).sdc $(HANDOFF_MODEL_SDC); do \
 	    test -s $$view || { echo "handoff: $$view was not written"; exit 1; }; done
+
+# The shift mode's SDC, from a session of its own with scan_en held at 1.
+$(HANDOFF_VIEW)_shift.sdc: $(HANDOFF_SPEF) $(HANDOFF_DB) $(HANDOFF_SCRIPTS) $(SDC_FILES)
+	$(call handoff_session,constraints_shift,'set handoff_step constraints' 'set handoff_mode shift')
+	@test -s $@ || { echo "handoff: $@ was not written"; exit 1; }
 
 # TIMING MODELS
 $(HANDOFF_VIEW)_%.lib: $(HANDOFF_VIEW)_%.spef $(HANDOFF_MODEL_SDC) $(HANDOFF_DB) $(HANDOFF_SCRIPTS)

@@ -7,6 +7,27 @@ if {[info exists ::env(HANDOFF_DIR)]} {
   set handoff_dir $::env(HANDOFF_DIR)
 }
 set view $handoff_dir/$design
+
+# MODE
+# One session reads one mode's SDC: func checks every view, shift only its own SDC.
+set mode func
+if {[info exists ::env(HANDOFF_MODE)]} {
+  set mode $::env(HANDOFF_MODE)
+}
+switch $mode {
+  func {
+    set mode_sdc $view.sdc
+    set scan_case 0
+  }
+  shift {
+    set mode_sdc ${view}_shift.sdc
+    set scan_case 1
+  }
+  default {
+    puts "handoff_check: FAIL, unknown mode $mode"
+    exit 1
+  }
+}
 set failures {}
 proc fail {message} {
   global failures
@@ -31,16 +52,20 @@ read_verilog $view.v
 link_design $design
 
 sta::redirect_string_begin
-set status [catch {read_sdc $view.sdc} error]
+set status [catch {read_sdc $mode_sdc} error]
 set messages [string trim [sta::redirect_string_end]]
 if {$status} {
-  puts "handoff_check: FAIL, [file tail $view.sdc] stops: $error"
+  puts "handoff_check: FAIL, [file tail $mode_sdc] stops: $error"
   exit 1
 }
 foreach line [split $messages "\n"] {
   if {[regexp {Warning|Error} $line]} {
     fail "sdc: $line"
   }
+}
+set cases [regexp -all -inline -line {^\s*set_case_analysis\s+(\S+)\s+\[get_ports scan_en\]\s*$} [read_text $mode_sdc]]
+if {[llength $cases] != 2 || [lindex $cases 1] ne $scan_case} {
+  fail "sdc: [file tail $mode_sdc] does not hold scan_en at $scan_case alone"
 }
 report_clock_properties
 set clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
@@ -54,6 +79,78 @@ foreach clock [all_clocks] {
 }
 set ports [llength [get_ports *]]
 puts "handoff_check: $ports ports in the netlist"
+
+proc finish {} {
+  global failures
+  if {[llength $failures]} {
+    foreach failure $failures {
+      puts "handoff_check: $failure"
+    }
+    puts "handoff_check: FAIL, [llength $failures] problems"
+    exit 1
+  }
+  puts "handoff_check: PASS"
+  exit 0
+}
+if {$mode ne "func"} {
+  finish
+}
+
+# SCAN CHAINS
+# Each chain's header names its clock, flop count and ports, and the flops follow in shift
+# order. Every flop of the netlist, scan or not, is on one chain, and every name on a chain is
+# one of them.
+set flops [dict create]
+foreach cell [get_cells *] {
+  if {[regexp {^(ASYNC_)?DFF|^SDF} [get_name [get_lib_cells -of_objects $cell]]]} {
+    dict set flops [get_full_name $cell] 0
+  }
+}
+set chain -1
+set listed 0
+set expected {}
+foreach line [split [string trimright [read_text $view.scan_chains.txt] "\n"] "\n"] {
+  if {[regexp {^chain (\d+) (\S+) (\d+) (\S+) (\S+)$} $line -> index clock count input output]} {
+    if {$chain >= 0 && $listed != [lindex $expected 0]} {
+      fail "chains: chain $chain lists $listed flops, its header [lindex $expected 0]"
+    }
+    if {$index != $chain + 1} {
+      fail "chains: chain $index follows chain $chain"
+    }
+    foreach port [list $input $output] {
+      if {[get_ports -quiet $port] eq ""} {
+        fail "chains: chain $index names $port, which is not a port"
+      }
+    }
+    if {[get_clocks -quiet $clock] eq ""} {
+      fail "chains: chain $index names clock $clock, which the SDC lacks"
+    }
+    set chain $index
+    set listed 0
+    set expected [list $count]
+  } elseif {$chain >= 0 && [regexp {^\S+$} $line]} {
+    incr listed
+    if {![dict exists $flops $line]} {
+      fail "chains: $line on chain $chain is not a flop of the netlist"
+    } elseif {[dict get $flops $line]} {
+      fail "chains: $line is listed twice"
+    } else {
+      dict set flops $line 1
+    }
+  } else {
+    fail "chains: unparsed line '$line'"
+  }
+}
+if {$chain < 0} {
+  fail "chains: no chain in [file tail $view.scan_chains.txt]"
+} elseif {$listed != [lindex $expected 0]} {
+  fail "chains: chain $chain lists $listed flops, its header [lindex $expected 0]"
+}
+set unlisted [llength [lmap {name on} $flops { expr {$on ? [continue] : $name} }]]
+puts "handoff_check: [expr {$chain + 1}] chains hold [expr {[dict size $flops] - $unlisted}] of [dict size $flops] flops"
+if {$unlisted} {
+  fail "chains: $unlisted flops of the netlist are on no chain"
+}
 
 # LEF
 # The abstract has every port as a pin, the supplies too, and obstructions.
@@ -142,11 +239,4 @@ foreach tag {SS FF} {
   }
 }
 
-if {[llength $failures]} {
-  foreach failure $failures {
-    puts "handoff_check: $failure"
-  }
-  puts "handoff_check: FAIL, [llength $failures] problems"
-  exit 1
-}
-puts "handoff_check: PASS"
+finish

@@ -43,12 +43,35 @@ switch $handoff_step {
   }
 
   constraints {
+    # MODE
+    # Each mode's SDC is handed off from a session of its own, since one session holds one
+    # mode's case analysis: func as DESIGN.sdc (and the model SDC), shift as DESIGN_shift.sdc.
+    if {![info exists handoff_mode]} {
+      set handoff_mode func
+    }
+    switch $handoff_mode {
+      func {
+        set mode_sdc $flow_sdc
+        set mode_view $view.sdc
+        set scan_case 0
+      }
+      shift {
+        set mode_sdc constraints/${design}_shift.sdc
+        set mode_view ${view}_shift.sdc
+        set scan_case 1
+      }
+      default {
+        error "handoff: unknown mode $handoff_mode"
+      }
+    }
+
     # ROUTED BLOCK AT EVERY CORNER
     # The port budgets count from the register nearest the mean clock arrival at every corner,
     # so all corners are loaded with their parasitics, as in the flow's later stages.
     # A core period set ahead of this step (the 850 MHz revision) goes into the SDC's first line.
+    # The shift SDC sets its own period, so it takes none.
     set period_lines {}
-    if {[info exists ::core_period]} {
+    if {[info exists ::core_period] && $handoff_mode eq "func"} {
       set period_lines [list "# Core clock period of this revision, in ps." "set ::core_period $::core_period"]
     }
     read_liberties
@@ -57,7 +80,7 @@ switch $handoff_step {
       read_spef -corner $corner ${view}_$tag.spef
     }
     set ::clock_tree_built 1
-    read_sdc $flow_sdc
+    read_sdc $mode_sdc
 
     foreach clock {core_clk reg_clk} {
       dict for {corner tag} $corners {
@@ -66,10 +89,10 @@ switch $handoff_step {
     }
 
     # STAND-ALONE SDC
-    # The flow SDC is copied with the clocks propagated and the sign-off helper replaced by the
+    # The mode's SDC is copied with the clocks propagated and the sign-off helper replaced by the
     # reference pins that it chose in this session. Each line that is changed must be found,
-    # so that a change in the flow SDC cannot slip through.
-    set handle [open $flow_sdc]
+    # so that a change in the mode's SDC cannot slip through.
+    set handle [open $mode_sdc]
     set lines [split [string trimright [read $handle] "\n"] "\n"]
     close $handle
 
@@ -80,7 +103,7 @@ switch $handoff_step {
       if {[regexp {^if \{\[info exists ::clock_tree_built\] && \$::clock_tree_built\} \{$} $line]} {
         set body [string trim [lindex $lines [incr index]]]
         if {$body ne {set_propagated_clock [all_clocks]} || [string trim [lindex $lines [incr index]]] ne "\}"} {
-          error "handoff: the clock propagation in $flow_sdc has changed"
+          error "handoff: the clock propagation in $mode_sdc has changed"
         }
         lappend output "# The block is routed, so its clocks are propagated." $body
         dict incr changed propagation
@@ -105,31 +128,37 @@ switch $handoff_step {
     }
     dict for {kind count} $changed {
       if {$count == 0} {
-        error "handoff: no $kind lines found in $flow_sdc"
+        error "handoff: no $kind lines found in $mode_sdc"
       }
+    }
+    if {[lsearch -exact $output "set_case_analysis $scan_case \[get_ports scan_en\]"] < 0} {
+      error "handoff: $mode_sdc does not hold scan_en at $scan_case"
     }
     set text [join $output "\n"]
     if {[regexp -line {^.*(at_mean_arrival|mean_clock_arrival|clock_arrival::|clock_tree_built|^\s*source\s|/opt/|\$::env).*$} $text found]} {
       error "handoff: the SDC still needs something outside it: $found"
     }
 
-    set handle [open $view.sdc.part w]
+    set handle [open $mode_view.part w]
     puts $handle $text
     close $handle
-    finish_file $view.sdc
+    finish_file $mode_view
 
     # MODEL SDC
-    # write_timing_model adds the delay of an input's driving cell to every arc from that
-    # input, the clock ports too, so the models are written without driving cells.
-    set model_lines [lsearch -all -inline -not -regexp $output {^\s*set_driving_cell\s}]
-    if {[llength $model_lines] == [llength $output]} {
-      error "handoff: no set_driving_cell line found in $flow_sdc"
+    # The models are written in func mode. write_timing_model adds the delay of an input's
+    # driving cell to every arc from that input, the clock ports too, so the models are written
+    # without driving cells.
+    if {$handoff_mode eq "func"} {
+      set model_lines [lsearch -all -inline -not -regexp $output {^\s*set_driving_cell\s}]
+      if {[llength $model_lines] == [llength $output]} {
+        error "handoff: no set_driving_cell line found in $mode_sdc"
+      }
+      set model_sdc $handoff_dir/work/${design}_model.sdc
+      set handle [open $model_sdc.part w]
+      puts $handle [join $model_lines "\n"]
+      close $handle
+      finish_file $model_sdc
     }
-    set model_sdc $handoff_dir/work/${design}_model.sdc
-    set handle [open $model_sdc.part w]
-    puts $handle [join $model_lines "\n"]
-    close $handle
-    finish_file $model_sdc
   }
 
   model {

@@ -112,7 +112,7 @@ project's sign-off; only its `SIGNOFF PASS` verdict signs the design off.
 | `make four-state`, `scan-shift`, `slvt-share`, `slvt-final`, `floorplan-check`, `port_skew` | the project's own checks |
 | `make model` | both Murphi models (outside CI, about 4 minutes) |
 | `make picture` | the routed layout picture in `runs/` |
-| `make handoff`, `make eco-handoff` | the hand-off views of the routed base in `build/umbrail_xbar/handoff/` and of the 850 MHz revision in `build/umbrail_xbar_eco/handoff/` (`doc/integration.rst`) |
+| `make handoff`, `make eco-handoff` | the hand-off views of the routed base in `build/umbrail_xbar/handoff/` and of the 850 MHz revision in `build/umbrail_xbar_eco/handoff/`: GDS, LEF, netlist, an SDC for each mode, the scan chain file, SPEF and a timing model at each corner, read back at the end (`doc/integration.rst`) |
 | `make timing-850` | times a routed database at 1176.5 ps, a report for the 850 MHz revision |
 | `make eco-round1`, `eco-budget`, `eco-gds`, `eco-signoff` | the 850 MHz revision `umbrail_xbar_eco`: its repair round on the base's routed database, the 5% instance budget, its GDS and its sign-off (`signoff/umbrail_xbar_eco.toml`) |
 | `make release` | both revisions' whole `signoff` runs with `--release` (an open item fails), side by side, into `build/signoff/release/` |
@@ -143,6 +143,8 @@ Each script was seen to fail once on a bad input.
 | `scripts/slvt_share.py` | SLVT share of cells | LVT cells renamed to SLVT: 36.9% |
 | `scripts/check_floorplan.tcl` | utilization, keep-outs, pin sides, macro orientation, chains, routing layers | the floorplan database taken as placed (9 misses), one macro flipped and unfixed (5 misses) |
 | `scripts/port_skew.tcl` | port registers within 58 ps of the mean clock arrival | `tests/cases/port_skew_late_register.tcl` (one port register 228 ps late) |
+| `scripts/eco_budget.py` | instances touched by the ECO rounds within 5%, every report line read | `tests/cases/eco_budget/over_budget.txt` (5.02%), `truncated.txt` (a count that is not a number) |
+| `scripts/handoff_check.tcl` | hand-off views read back: each mode's SDC alone, chain file against the netlist, LEF and model pins, model arcs | `tests/cases/handoff_bad_views.sh` on run 10b's views: shift SDC with `scan_en` at 0, chain file short of one flop, functional SDC without clock propagation |
 
 ## Open items
 
@@ -197,10 +199,11 @@ These are the items not met or not yet measured.
   `reg_rst_n` stays low, and the interface sets no minimum width; and the
   interface lets gaps appear inside a packet without saying when a packet
   counts as supplied.
-* Only the functional SDC is handed off (`make handoff`); the shift SDC also
-  sources the sign-off helper, and its reference pins need a session with
-  `scan_en` at 1. The LEF abstract has no antenna figures, and the timing
-  models carry no derates.
+* The timing models carry no derates (`write_timing_model` leaves them out),
+  and the LEF abstract no antenna figures (the kit has no antenna rules). The
+  shift-mode SDC that `make handoff` writes takes its reference registers
+  from OpenSTA's view of the shift clock, which stops at clock gates whose
+  test enable is held at 1 (`doc/integration.rst`, Scan).
 * Flow comments in `flow/lib/place.tcl` and `flow/umbrail_xbar/setup.tcl`
   still carry run history; they are stage inputs of every stage and are left
   until the next full run.
