@@ -43,8 +43,20 @@ applicable: antenna, rebuilt, levels, faults` (1 h 47 min), each with its
 built by make from committed files (run 9's route at 6ee6f6a, run 10b's ECO
 stage and finish and the 850 MHz round at e89e048), and every stage
 signature computed on commit 56d172a equalled the one stored with its
-database. The release was not made from one `make signoff` on a clean
-checkout (see Open items).
+database.
+
+**Both revisions rebuilt from committed files (run 12b).** `make signoff` in
+a fresh checkout of commit 085456b, with an empty build folder on a machine
+that had built nothing of this design, ran every stage of both revisions and
+the base's sign-off: `SIGNOFF PASS umbrail_xbar: 29 passed` with the six own
+checks passed, 2 h 29 min after the start, and its `record` check found the
+same figures as `runs/signoff.csv`. The 850 MHz revision's round and GDS were
+rebuilt with the same reports as run 11; its sign-off had passed every check
+that had reported (24, among them equiv, frozen, slack, routing, drc and lvs)
+when this was written, 50 minutes in (`runs/r12_clean_rebuild.rst`). Commit 085456b
+differs from the release commit 56d172a only in documents, the hand-off
+views' scripts, their test and the makefiles' hand-off and stage-time lines,
+none of them an input of a stage or of a sign-off check.
 
 The items that stay open are listed under Open items. The figures below come
 from the runs named in the table and are listed in `runs/runs.rst`.
@@ -126,11 +138,13 @@ detailed pass gave run 7's count exactly). A `THREADS` on the command line used
 to override that setting, so run 9's global and detailed route ran on 8
 threads, not the 12 and 14 that the makefile named then.
 
-CI took 23 min 25 s on a clean clone of commit a8a9126 with an empty HOME,
-alone on the machine, against its 20-minute aim (25 minutes for ec15770, and
-27 minutes for 6881461 and 6f1a94d beside a route or a sign-off run). Global
-placement is its longest step: 994 s on 8 threads in that run
-(`logs/stage_times.txt`), after 130 s of synthesis and 66 s of floorplan.
+CI took 11 min 23 s on a clean clone of commit 085456b with an empty HOME,
+beside the first 12 minutes of run 12b's `make signoff`, within its 20-minute
+aim. Global placement is its longest step: 492 s on 8 threads in that run
+(`logs/stage_times.txt`), after 47 s of synthesis and 24 s of floorplan. On
+the machine before, the same steps were about twice as slow: 23 min 25 s for
+a clean clone of a8a9126 alone, and 27 minutes for 6881461 and 6f1a94d beside
+a route or a sign-off run.
 
 ## Own checks
 
@@ -155,25 +169,15 @@ These are the items not met or not yet measured.
   14 resized cells that legalisation moved a second time (264, 0.26%). Both
   lie far inside the 5% budget; `scripts/eco_budget.py` reads the round's
   report.
-* `make signoff` has not been run from a clean checkout in one piece. Run 10b
-  took run 9's route (commit 6ee6f6a, built by make from committed files
-  earlier) and ran the ECO stage, finish, both sign-offs and the base's
-  hand-off views (`make handoff`, read-back check passed) from commit e89e048;
-  the revision's round and GDS were built at e89e048 and its views (`make
-  eco-handoff`, read-back check passed, SDC with the 1176.5 ps period in its
-  first line) at 6f1a94d. The whole chain has not been timed in one run. Its
-  measured parts alone come to 6 h 07 min: global placement 16.6 min (CI
-  clone of a8a9126), the tree stage 13 min 14 s on 4 threads and global route
-  with its repair 20 min 56 s on 8 threads (a scratch clone of 36107b6
-  started from the stored placement; both databases came out byte for byte
-  equal to the stored ones), detailed route 1 h 05 min (run 9), the ECO
-  stage's route 1 h 12 min (run 10b), the round's route 1 h 04 min (run 11)
-  and the revision's sign-off 1 h 55 min (the record run at d7dd707, on seven
-  cores); synthesis, detailed placement, the ECO repairs, the extractions and
-  both finish stages come on top. Each stage now writes its wall time to
-  `logs/stage_times.txt`, so that the next whole run measures every step.
+* The whole chain from a clean checkout took 2 h 20 min to the 850 MHz
+  revision's GDS on this machine (run 12b); on the machine before, its parts took about 2.3 times as long
+  (run 12a, `runs/r12_clean_rebuild.rst`), so the time of `make signoff`
+  depends strongly on the machine. The two whole-design detailed routes (the
+  ECO stage's and the round's, next item) took 26 min 38 s and 31 min 38 s of
+  run 12b on 8 threads.
 * The ECO stage and the 850 MHz round route the whole design again after
-  their repair (about 1 h 10 min on 8 threads), not only the nets they
+  their repair (about 1 h 10 min on 8 threads on the machine of runs 9 to
+  11, 26 to 32 minutes in run 12b), not only the nets they
   touched. The router's incremental route stopped with DRT-1231 on an
   unchanged pin, and the cause inside the router was not found
   (`runs/r10_eco_full_route.rst`).
@@ -183,7 +187,6 @@ These are the items not met or not yet measured.
   gate copies are clocked. The ECO repair closes them by sizing and threshold
   swaps (137 cells in the base's ECO stage, 158 in the 850 MHz round); no
   structural change has been made.
-* CI takes 23 to 27 minutes against its 20-minute aim; global placement alone takes 16.6 minutes of it.
 * The mutant check leaves 2 of 30 survivors (28 caught). Both change
   behaviour that `doc/interface.rst` states as not specified: `reg_rdata`
   outside a read, and whether an abandoned write is performed across
