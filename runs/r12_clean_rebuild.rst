@@ -60,7 +60,7 @@ Revision                Stage            Wall time Threads
 ``umbrail_xbar``        own checks       356 s     n/a
 ``umbrail_xbar_eco``    eco_round1       2,499 s   8
 ``umbrail_xbar_eco``    6_final          240 s     4
-``umbrail_xbar_eco``    sign-off         running   6 jobs
+``umbrail_xbar_eco``    sign-off         3,988 s   6 jobs
 ======================= ================ ========= =======
 
 The base reached its GDS 1 h 33 min after the start (14:18 to 15:52 UTC).
@@ -105,6 +105,11 @@ with ``record`` (19 of 19) equal to ``runs/signoff.csv`` and the own checks
 ``scan_shift`` (21,748 of 21,748 flops on 8 chains) and ``slvt_share``
 (0.8%) passed: ``signoff: 0 of 6 failed``.
 
-The revision's sign-off (started 16:38 UTC) had passed 24 checks, none
-failed, 2,424 s in; clocks, sdc, constrained, exceptions, goals and record
-were still running.
+The revision's sign-off (16:38 to 17:44 UTC) ended in::
+
+    SIGNOFF PASS umbrail_xbar_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with ``record`` (20 of 20) equal to ``runs/signoff.csv`` (setup +5.33 ps,
+hold +8.09 ps, 0.26% touched), and ``eco_budget`` and ``slvt_share`` (0.9%)
+passed before it: ``eco-signoff: 0 of 3 failed``. ``make signoff`` ended
+with exit status 0, 12,367 s (3 h 26 min) after its start.

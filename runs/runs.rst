@@ -46,6 +46,7 @@ Run  Commit   Stage        WNS (ps)   TNS (ns)  Hold (ps) Overflow DRC    Area (
 12a  063fcfd  route        n/r        n/r       n/r       n/r      n/r    n/r         `r12_clean_rebuild` (clean clone, rebuilt to the route: databases equal to the stored ones; machine stopped in the ECO stage)
 12b  085456b  sign-off     +7.55      0         +3.71     n/r      0      22,509      `r12_clean_rebuild` (base, ``make signoff`` from a fresh checkout and an empty build folder: SIGNOFF PASS)
 12b  085456b  eco round 1  n/r        n/r       n/r       n/r      0      n/r         `r12_clean_rebuild` (850 MHz revision rebuilt: round report equal to run 11's)
+12b  085456b  sign-off     +5.33      0         +8.09     n/r      0      22,521      `r12_clean_rebuild` (850 MHz revision, same ``make signoff``: SIGNOFF PASS; 3 h 26 min for the whole target)
 ==== ======== ============ ========== ========= ========= ======== ====== =========== ===================
 
 n/r: not reached or not read in that run. The DRC figures of the route rows of

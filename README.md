@@ -51,9 +51,11 @@ that had built nothing of this design, ran every stage of both revisions and
 the base's sign-off: `SIGNOFF PASS umbrail_xbar: 29 passed` with the six own
 checks passed, 2 h 29 min after the start, and its `record` check found the
 same figures as `runs/signoff.csv`. The 850 MHz revision's round and GDS were
-rebuilt with the same reports as run 11; its sign-off had passed every check
-that had reported (24, among them equiv, frozen, slack, routing, drc and lvs)
-when this was written, 50 minutes in (`runs/r12_clean_rebuild.rst`). Commit 085456b
+rebuilt with the same reports as run 11, and its sign-off ended in `SIGNOFF
+PASS umbrail_xbar_eco: 30 passed` with `record` equal to `runs/signoff.csv`
+and the instance budget and SLVT checks passed (`eco-signoff: 0 of 3
+failed`). The whole `make signoff` took 3 h 26 min and ended with exit status
+0 (`runs/r12_clean_rebuild.rst`). Commit 085456b
 differs from the release commit 56d172a only in documents, the hand-off
 views' scripts, their test and the makefiles' hand-off and stage-time lines,
 none of them an input of a stage or of a sign-off check.
@@ -169,8 +171,8 @@ These are the items not met or not yet measured.
   14 resized cells that legalisation moved a second time (264, 0.26%). Both
   lie far inside the 5% budget; `scripts/eco_budget.py` reads the round's
   report.
-* The whole chain from a clean checkout took 2 h 20 min to the 850 MHz
-  revision's GDS on this machine (run 12b); on the machine before, its parts took about 2.3 times as long
+* The whole chain from a clean checkout took 3 h 26 min on this machine
+  (run 12b); on the machine before, its parts took about 2.3 times as long
   (run 12a, `runs/r12_clean_rebuild.rst`), so the time of `make signoff`
   depends strongly on the machine. The two whole-design detailed routes (the
   ECO stage's and the round's, next item) took 26 min 38 s and 31 min 38 s of
