@@ -483,6 +483,11 @@ Throughput
   receiver keeps up (ready high, or credits returned within 40 cycles). This
   holds when the input VCs have backed up into the buffer SRAM, because each
   VC reads ahead into a two-entry head queue.
+* A packet that arrives with gaps counts as supplied once its last flit was
+  taken at the input at least 8 cycles (the latency limit) before its header
+  leaves. From that header to the last flit the output then carries one flit
+  per cycle. A packet whose last flits are still arriving when its header
+  leaves may leave with gaps.
 * A ``req_out`` refused by its CPU does not hold up that CPU's responses on
   ``rsp_out``.
 * Each CPU port sustains one 64-byte read every 4 cycles with 16 STT entries,
@@ -598,12 +603,18 @@ Register reset alone
 * The handshake returns to idle and ``reg_ack`` is low. An access in flight
   is abandoned, and its ``reg_ack`` may not rise. A write that the core side
   had already taken stands.
-* The host must hold ``reg_req`` low while ``reg_rst_n`` is low. An access
-  that starts in the first ``reg_clk`` cycle after ``reg_rst_n`` rises is
-  performed once the port's own reset has ended.
-* Whether an abandoned write that the core side had not taken is performed
-  is not specified. This includes a write that waits for the end of a core
-  reset when the register reset starts.
+* The host must hold ``reg_req`` low while ``reg_rst_n`` is low, and must
+  hold ``reg_rst_n`` low across at least four rising edges of ``reg_clk``.
+  After a shorter pulse the outcome of an abandoned access is not specified.
+  An access that starts in the first ``reg_clk`` cycle after ``reg_rst_n``
+  rises is performed once the port's own reset has ended.
+* A write that waits for the end of a core reset is not performed when
+  ``reg_rst_n`` falls at least 2 ``core_clk`` cycles before ``core_rst_n``
+  rises, so the register keeps its reset value. If ``reg_rst_n`` falls later,
+  the core side may take the write as the core reset ends, and either outcome
+  is correct.
+* Whether any other abandoned write that the core side had not taken is
+  performed is not specified.
 * Core traffic, windows, STATUS and the credits are not affected.
 
 Pass-through
@@ -629,9 +640,10 @@ Run                 What it checks
 ``permutation``     Outputs first stalled so that all VCs back up into the
                     SRAM, then released. Prints ``FIGURE output_flits_per_cycle``
                     (lowest output), the goal being 1.0. Then each link
-                    writes on VC 1 and VC 2 to a ``req_out`` of its own, and
-                    every packet whose flits had all entered 8 cycles before
-                    its header left must leave at one flit per cycle. Prints
+                    writes packets of 8 to 64 bytes on VC 1 and VC 2 to a
+                    ``req_out`` of its own, in six bursts of 400 cycles from
+                    an idle block, and every supplied packet must leave at
+                    one flit per cycle. Prints
                     ``FIGURE mixed_vc_flits_per_cycle``
 ``latency``         All input-output pairs uncontended. Prints
                     ``FIGURE header_latency_cycles``
@@ -639,7 +651,9 @@ Run                 What it checks
                     it, an access and a flit offered in the first cycle
                     after, windows read back as zero, traffic then misses
 ``reg_reset``       Register reset alone in mid-traffic, an access in flight
-                    and one in the first cycle after, core traffic unharmed
+                    and one in the first cycle after, core traffic unharmed,
+                    then a write waiting through a core reset that a
+                    register reset drops
 ``misses``          Misses at all six ports, window-crossing requests,
                     commands 2 and 3, STATUS counts, error response framing
 ``credits``         Live levels raised in either order and late, exact

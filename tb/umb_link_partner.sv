@@ -82,9 +82,28 @@ module umb_link_partner
   logic [39:0] write_address[VCS];
   int write_index[VCS];
 
+  // REQUEST QUEUES
+  // Waiting requests are held to QUEUE_DEPTH per VC, and each VC slot loads the oldest request
+  // of its own VC, so a VC that waits for credit never holds back the other.
+  localparam int QUEUE_DEPTH = 16;
+
+  function automatic int requests_waiting(input int vc);
+    int count;
+    count = 0;
+    for (int i = 0; i < stimulus[PORT].size(); i++)
+      if (int'(stimulus[PORT][i].vc) == vc)
+        count++;
+    return count;
+  endfunction
+
+  // A drawn request whose VC is full is dropped. Nothing has seen it yet, and the next draw
+  // may go to the other VC.
   function automatic bit next_request_ready();
-    if (stimulus[PORT].size() < 16 && traffic_on[PORT]) begin
-      push_stimulus(PORT, generate_request(PORT));
+    if (traffic_on[PORT]) begin
+      request_t request;
+      request = generate_request(PORT);
+      if (requests_waiting(int'(request.vc)) < QUEUE_DEPTH)
+        push_stimulus(PORT, request);
     end
     return stimulus[PORT].size() > 0;
   endfunction

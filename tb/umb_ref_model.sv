@@ -169,8 +169,9 @@ package umb_ref_model;
   // SOURCE SIDE
   // Limits of a CPU port when it takes a read. The partner checks them half a cycle later, once a
   // read that finishes at rsp_out on the same edge has been counted out. A read whose response flits have not all been sent
-  // by its home surely holds its STT entry, and so do the line slots of flits not yet sent. Reads
-  // not finished at rsp_out hold at most ROB_LINE_SLOTS, counting the rsp_out queue.
+  // by its home surely holds its STT entry, and so do the line slots of flits not yet sent. Slots
+  // that still hold a flit not yet out of rsp_out number at most ROB_LINE_SLOTS, counting the
+  // rsp_out queue. A long read frees its first slots well before its last flit leaves.
   function automatic void check_cpu_reads(input int port);
     int slots;
     int held_slots;
@@ -183,7 +184,7 @@ package umb_ref_model;
       int read_slots;
       t = cpu_reads[port][i];
       read_slots = int'(line_slots(header_of[t].length));
-      slots += read_slots;
+      slots += read_slots - seen_flits[t] / 4;
       if (missed[t] || may_miss[t])
         continue;
       if (sent_flits[t] < flits_of[t]) begin

@@ -748,7 +748,8 @@ module umbrail_xbar_tb;
     repeat (12) @(negedge core_clk);
     fork
       begin
-        @(negedge reg_clk);
+        while (!reg_pin_low || reg_edge < reg_fall_edge + 4)
+          @(negedge reg_clk);
         reg_rst_n = 1'b1;
       end
       release_core(io_offset, up_offset);
@@ -1078,6 +1079,9 @@ module umbrail_xbar_tb;
   // Each link writes into a CPU output of its own on VC 1 and VC 2, interleaved flit by flit on the
   // wire. req_out does not interleave packets, so at a packet end the other VC, which may hold only
   // its header in the head queue, must follow without a gap.
+  localparam int MIX_BURSTS = 6;
+  localparam int MIX_BURST_CYCLES = 400;
+
   task automatic link_vc_mix();
     int homes[2];
     real lowest;
@@ -1085,16 +1089,22 @@ module umbrail_xbar_tb;
     clear_traffic();
     for (int l = 0; l < 2; l++) begin
       map_window(PORT_IO + l, 1, homes[l], 1'b0, 2);
-      add_traffic(PORT_IO + l, region(homes[l], PORT_IO + l, 2), 256, 3, 0, LENGTH_LONG);
+      add_traffic(PORT_IO + l, region(homes[l], PORT_IO + l, 2), 256, 3, 0, LENGTH_SHORT);
       timed_home[l] = homes[l];
     end
+
+    // A few hundred cycles into the traffic one VC of a link holds most of its allotment and the
+    // other passes straight through, and packet ends then stop needing the hand-over. Each burst
+    // therefore starts from an idle block, and short packets give many packet ends.
     start_packet_timing();
-    packet_counting_on = 1'b1;
-    start_traffic();
-    run_cycles(2000);
-    packet_counting_on = 1'b0;
-    stop_traffic();
-    wait_idle();
+    repeat (MIX_BURSTS) begin
+      packet_counting_on = 1'b1;
+      start_traffic();
+      run_cycles(MIX_BURST_CYCLES);
+      packet_counting_on = 1'b0;
+      stop_traffic();
+      wait_idle();
+    end
     packet_timing_on = 1'b0;
     check_credits_at_rest();
 
@@ -1319,6 +1329,32 @@ module umbrail_xbar_tb;
     stop_traffic();
     wait_idle();
     check_status();
+    check_credits_at_rest();
+
+    // A write that waits through a core reset is dropped by a register reset that starts three
+    // core cycles before the core reset ends
+    assert_core_reset();
+    run_cycles(8);
+    host_abandoned = 1'b0;
+    fork
+      reg_try(1'b1, window_address(2, 1, FIELD_LOW), 32'h044_4444, 0, unused, completed);
+      begin
+        wait (reg_req === 1'b1);
+        repeat (4) @(posedge reg_clk);
+        fork
+          reg_reset_pulse(4);
+          begin
+            wait (reg_rst_n === 1'b0);
+            run_cycles(3);
+            release_core();
+          end
+        join
+      end
+    join
+    if (!host_abandoned)
+      fail("register write waiting through core reset completed although register reset cut it short");
+    wait_links_up();
+    reg_expect(window_address(2, 1, FIELD_LOW), 32'h0);
     check_credits_at_rest();
   endtask
 

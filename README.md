@@ -83,7 +83,7 @@ from the runs named in the table and are listed in `runs/runs.rst`.
 | Port registers from the mean clock arrival | within 58 ps | 52.6 ps worst (sign-off's `port_skew_ns`); 53.2 ps after ECO round 1 | run 10b (e89e048), run 11 |
 | Static IR drop per rail | at most 3% (2.8% planned) | 1.75% on the worst rail, 12.3 mV (sign-off, fed over the M9 pins); 1.80%, 12.6 mV after ECO round 1 at 850 MHz | run 10b (e89e048), run 11 |
 | Line and branch coverage | 90% | 99.7% and 99.7% (sign-off `coverage`) | run 10b (e89e048) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (sign-off `mutants`) | run 10b (e89e048) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (sign-off `mutants`, with the bench of run 13) | run 13 (base sign-off) |
 | Placed cells | about 50,000 (an estimate) | 101,571 cells in the final netlist (sign-off's `placed_cells`), 73,318 logic cells, 21,748 flops; 79,412 cells synthesized, within sign-off's ceiling of 100,000 | run 10b (e89e048) |
 | Utilization at the floorplan | 46% | 46.55% (`check_floorplan` on run 8's database); die 252.612 x 169.830 um, 42,901 um2, within the 43,500 um2 goal | run 8 (cfd9bc9), run 10b (e89e048) |
 
@@ -189,21 +189,14 @@ These are the items not met or not yet measured.
   gate copies are clocked. The ECO repair closes them by sizing and threshold
   swaps (137 cells in the base's ECO stage, 158 in the 850 MHz round); no
   structural change has been made.
-* The mutant check leaves 2 of 30 survivors (28 caught). Both change
-  behaviour that `doc/interface.rst` states as not specified: `reg_rdata`
-  outside a read, and whether an abandoned write is performed across
-  overlapping core and register resets.
-* Weaknesses of the testbench found while adding the mixed-VC run: the
-  mixed-VC measurement catches the uplink hand-over mutant by one packet in
-  2,000 cycles, so a longer window would be safer; the link partner can
-  starve one VC when its 16-deep queue fills with requests of the other VC
-  waiting for credit; a `req_out` fed from an empty buffer by one link that
-  alternates VCs flit by flit runs at 0.92 to 0.99 flits per cycle, which the
-  interface allows because the input does not supply every cycle; whether a
-  write that waits through a core reset is performed depends on how long
-  `reg_rst_n` stays low, and the interface sets no minimum width; and the
-  interface lets gaps appear inside a packet without saying when a packet
-  counts as supplied.
+* The mutant check leaves 1 of 30 survivors (29 caught). It changes
+  `reg_rdata` outside a read, which `doc/interface.rst` states as not
+  specified.
+* A `req_out` fed from an empty buffer by one link that alternates VCs flit
+  by flit runs at 0.92 to 0.99 flits per cycle. The interface allows this,
+  because a packet whose last flits are still arriving when its header leaves
+  is not yet supplied (Umbrail-XBAR interface, Throughput), so the mixed-VC
+  run holds only supplied packets to one flit per cycle.
 * The timing models carry no derates (`write_timing_model` leaves them out),
   and the LEF abstract no antenna figures (the kit has no antenna rules). The
   shift-mode SDC that `make handoff` writes takes its reference registers
