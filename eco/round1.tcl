@@ -1,145 +1,16 @@
 set round 1
-set reports $build_dir/reports
-file mkdir $reports
-set stage eco_round$round
-
-# STARTING POINT
-eco_load $eco_start.odb $eco_start.spef
-set_cell_padding
-set block [ord::get_db_block]
-set start_cells [cell_state]
-set start_masters [dict create]
-foreach inst [$block getInsts] {
-  dict set start_masters [$inst getName] [[$inst getMaster] getName]
-}
-set start_pins [net_pins]
-set before [timing_summary]
-foreach line [summary_lines before $before] {
-  puts "eco: $line"
-}
-
-# The base's fill returns after routing.
-remove_fillers
 
 # MARGINS
-# The whole design is routed again after the repair, which moves slack and slew by a few
-# picoseconds, so the repair keeps these margins (ps, and percent of the slew and
-# capacitance limits).
+# The repair times the nets that it changes on estimates, and the router, with every other
+# wire held, may take a rerouted net onto lower layers. On round 1 alone (run 13, rounds
+# 13d and 13e) the worst setup slack at SS fell from 10.05 ps in the repair's view to -3.21
+# and -4.69 ps on the extracted wires, each time through one or two rerouted nets of about
+# 2 kohm where the signed-off wire had 1; with a 16 ps margin (round 13c) it fell to -12.82
+# ps. Hold at FF moved by 1.2 ps at most. A larger margin therefore does not close setup, and
+# round 2 repairs what is left on round 1's extracted wires. Hold keeps 6 ps and slew and
+# capacitance 10% of their limits.
 set eco_setup_margin 10
-set eco_hold_margin 10
+set eco_hold_margin 6
 set eco_slew_margin 10
 
-# REPAIR
-# The incremental global route keeps the layers and adjustments of the route stage, so that
-# rerouted nets follow the same plan. Pin swaps, cloning and buffer removal stay off, so that
-# every change is a size, a threshold voltage or a new buffer.
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.4
-set_global_routing_layer_adjustment M4-M7 0.2
-global_route -start_incremental
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-
-allow_repair_vt
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_iterations 300 -skip_pin_swap -skip_gate_cloning \
-  -skip_buffer_removal -verbose
-bar_repair_vt
-
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-set_dont_use $dont_use_cells
-
-# LEGALISATION
-# Only new and resized cells may move. Every other cell, decaps included, is locked while the
-# placer runs, so that the routed wires around it stay valid.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start_masters $name]
-      && [dict get $start_masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-set end_cells [cell_state]
-set touched [touched_cells $start_cells $end_cells]
-set changed [dict create]
-foreach kind {added resized moved} {
-  foreach name [dict get $touched $kind] {
-    dict set changed $name 1
-  }
-}
-set slvt [slvt_share $end_cells]
-
-# ROUTE
-set stale [destroy_stale_wires $start_pins $changed]
-puts "eco: [dict size $changed] cells new, resized or moved, $stale nets to route again"
-global_route -end_incremental -congestion_report_file $reports/$stage.congestion.rpt
-
-# The router routes the whole design again from the guides (flow/lib/eco_route.tcl), on the
-# route stage's schedule. eco_detail_route 0 leaves the route out, for a start database whose route still holds
-# violations, and the round is then timed on global-route parasitics.
-if {$eco_detail_route} {
-  eco_detailed_route $reports/$stage.drc.rpt 24
-  puts "eco: [route_violations $reports/$stage.drc.rpt] DRC violations after detailed route"
-}
-eco_fill
-check_placement -verbose
-global_connect
-
-# The database is written ahead of extraction, which drops the router's patches.
-save_stage $stage
-
-# TIMING AFTER THE ROUND
-if {$eco_detail_route} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/$stage.spef
-  foreach corner [dict keys $corners] {
-    read_spef -corner $corner $build_dir/$stage.spef
-  }
-  set parasitics extracted
-} else {
-  estimate_parasitics -global_routing
-  set parasitics "global route"
-}
-set after [timing_summary]
-
-# ROUND REPORT
-# Counts are against the round's start. The running total adds the rounds up, and the budget
-# is 5% of the base's cells.
-set base_cells [dict size $start_cells]
-set running 0
-set counts [lmap kind {added removed resized moved} { llength [dict get $touched $kind] }]
-set round_total [tcl::mathop::+ {*}$counts]
-incr running $round_total
-set lines [list "round $round" "start $eco_start.odb" "base cells $base_cells"]
-foreach kind {added removed resized moved} count $counts {
-  lappend lines "$kind $count"
-}
-lappend lines "touched $round_total" "running total $running" \
-  "budget [expr {$base_cells * 5 / 100}]" [format "slvt share %.2f%%" $slvt] "nets rerouted $stale" \
-  "after parasitics $parasitics"
-lappend lines {*}[summary_lines before $before] {*}[summary_lines after $after]
-set handle [open $reports/$stage.txt w]
-puts $handle [join $lines \n]
-close $handle
-puts [join [lmap line $lines { string cat "eco: " $line }] \n]
-
-set handle [open $reports/$stage.cells.txt w]
-foreach kind {added removed resized moved} {
-  foreach name [dict get $touched $kind] {
-    puts $handle "$kind $name"
-  }
-}
-close $handle
-
-if {$slvt > 25.0} {
-  error [format "SLVT is %.2f%% of cells, above 25%%" $slvt]
-}
+source eco/round.tcl

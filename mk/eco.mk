@@ -1,10 +1,10 @@
 # 850 MHz revision: a timing ECO on the base's routed database, in rounds
-.PHONY: eco-round1 eco-budget eco-gds eco-signoff eco-handoff timing-850
+.PHONY: eco-round1 eco-round2 eco-budget eco-gds eco-signoff eco-handoff timing-850 clock-wires
 
 ECO_DESIGN := umbrail_xbar_eco
 ECO_DIR ?= build/$(ECO_DESIGN)
 ECO_BASE_DIR ?= $(BUILD_DIR)
-ECO_ROUNDS := eco_round1
+ECO_ROUNDS := eco_round1 eco_round2
 ECO_REPORTS = $(foreach round,$(ECO_ROUNDS),$(ECO_DIR)/reports/$(round).txt)
 ECO_SIGNOFF_OUT := build/signoff/$(ECO_DESIGN)
 
@@ -12,13 +12,20 @@ ECO_SIGNOFF_OUT := build/signoff/$(ECO_DESIGN)
 # because the router's ECO pass would work on every one of them. Such a round is a trial only.
 ECO_DETAIL_ROUTE ?= 1
 
+# The round routes only the nets whose pins changed or moved, with every other wire held.
+# ECO_ROUTE_SCOPE=whole routes the whole design again from the guides, as a fallback.
+ECO_ROUTE_SCOPE ?= nets
+
 eco-round1: $(ECO_DIR)/eco_round1.odb
+eco-round2: $(ECO_DIR)/eco_round2.odb
 eco-gds: $(ECO_DIR)/6_final.gds
 
 # SIGNATURES
-ECO_SCRIPTS = $(FLOW_SCRIPTS) flow/lib/repair_vt.tcl eco/common.tcl flow/lib/eco_route.tcl
+ECO_SCRIPTS = $(FLOW_SCRIPTS) flow/lib/repair_vt.tcl eco/common.tcl eco/round.tcl eco/wires.tcl eco/route_nets.tcl flow/lib/eco_route.tcl
 ECO_SIGNATURE_eco_round1 = $(ECO_BASE_DIR)/6_final.odb $(ECO_BASE_DIR)/6_final.spef $(ECO_SCRIPTS) eco/round1.tcl
-ECO_SETTINGS_eco_round1 = $(OPENROAD) -version && echo "threads $(ROUTE_THREADS) detail route $(ECO_DETAIL_ROUTE)"
+ECO_SETTINGS_eco_round1 = $(OPENROAD) -version && echo "threads $(ROUTE_THREADS) detail route $(ECO_DETAIL_ROUTE) $(ECO_ROUTE_SCOPE)"
+ECO_SIGNATURE_eco_round2 = $(ECO_DIR)/eco_round1.odb $(ECO_DIR)/eco_round1.spef $(ECO_SCRIPTS) eco/round2.tcl
+ECO_SETTINGS_eco_round2 = $(ECO_SETTINGS_eco_round1)
 ECO_SIGNATURE_6_final = $(ECO_DIR)/$(lastword $(ECO_ROUNDS)).odb $(ECO_DIR)/$(lastword $(ECO_ROUNDS)).spef $(ECO_SCRIPTS) flow/lib/finish.tcl \
   $(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 ECO_SETTINGS_6_final = $(OPENROAD) -version && klayout -v
@@ -30,6 +37,7 @@ $(ECO_DIR)/%.sig: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(ECO_DESIGN) $*: inputs changed"; fi
 
 $(ECO_DIR)/eco_round1.sig: $(ECO_BASE_DIR)/6_final.gds
+$(ECO_DIR)/eco_round2.sig: $(ECO_DIR)/eco_round1.odb
 $(ECO_DIR)/6_final.sig: $(ECO_DIR)/$(lastword $(ECO_ROUNDS)).odb
 
 # STAGES
@@ -49,7 +57,13 @@ endef
 $(ECO_DIR)/eco_round1.odb: private override THREADS = $(ROUTE_THREADS)
 $(ECO_DIR)/eco_round1.odb: $(ECO_DIR)/eco_round1.sig
 	$(call eco_stage,eco_round1,'set eco_start $(ECO_BASE_DIR)/6_final' 'set eco_detail_route $(ECO_DETAIL_ROUTE)' \
-	  'source eco/round1.tcl')
+	  'set eco_route_scope $(ECO_ROUTE_SCOPE)' 'source eco/round1.tcl')
+
+# Round 2 repairs what round 1 left within its margins, on round 1's extracted wires.
+$(ECO_DIR)/eco_round2.odb: private override THREADS = $(ROUTE_THREADS)
+$(ECO_DIR)/eco_round2.odb: $(ECO_DIR)/eco_round2.sig
+	$(call eco_stage,eco_round2,'set eco_start $(ECO_DIR)/eco_round1' 'set eco_detail_route $(ECO_DETAIL_ROUTE)' \
+	  'set eco_route_scope $(ECO_ROUTE_SCOPE)' 'source eco/round2.tcl')
 
 # The GDS is written only for rounds within the budget.
 $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.sig
@@ -66,8 +80,9 @@ eco-signoff: $(ECO_DIR)/6_final.gds
 	@failed=0; \
 	python3 scripts/eco_budget.py $(ECO_REPORTS) || failed=$$((failed + 1)); \
 	python3 scripts/slvt_share.py $(ECO_DIR)/6_final.v $(FINAL_SLVT_LIMIT) || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory clock-wires || failed=$$((failed + 1)); \
 	$(SIGNOFF) run signoff/$(ECO_DESIGN).toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
-	echo "eco-signoff: $$failed of 3 failed"; \
+	echo "eco-signoff: $$failed of 4 failed"; \
 	test $$failed -eq 0
 
 # HAND-OFF VIEWS
@@ -89,3 +104,13 @@ timing-850:
 	@mkdir -p $(dir $(TIMING_850_LOG))
 	TIMING_DB=$(TIMING_850_DB) TIMING_SPEF=$(TIMING_850_SPEF) \
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(TIMING_850_LOG) scripts/timing_850.tcl
+
+# CLOCK WIRES
+# Clock nets whose wires differ between the signed-off base and the revision; fails above zero.
+CLOCK_WIRES_START ?= $(ECO_BASE_DIR)/6_final.odb
+CLOCK_WIRES_END ?= $(ECO_DIR)/6_final.odb
+
+clock-wires:
+	@mkdir -p $(ECO_DIR)/logs
+	WIRES_START=$(CLOCK_WIRES_START) WIRES_END=$(CLOCK_WIRES_END) \
+	  $(OPENROAD) -exit -no_init -log $(ECO_DIR)/logs/clock_wires.log scripts/clock_wires.tcl

@@ -4,8 +4,11 @@ import sys
 
 KINDS = ("added", "removed", "resized", "moved")
 NUMBERS = ("round", "base cells", "touched", "running total", "budget") + KINDS
-TEXTS = ("start", "slvt share", "nets rerouted", "after parasitics")
+TEXTS = ("start", "slvt share", "swapped in place", "wires restored", "nets rerouted", "after parasitics", "route scope", "stale nets",
+         "neighbours released", "route violations", "route time")
 TIMING = re.compile(r"^(before|after) (setup|hold) at \w+: WNS -?[0-9.]+ ps, TNS -?[0-9.]+ ps, \d+ failing endpoints$")
+SLACK = re.compile(r"^(repair view|after extracted|after global route)( at \w+: setup -?[0-9.]+ ps, hold -?[0-9.]+ ps|"
+                   r": slew slack -?[0-9.]+% of the limit)$")
 BUDGET_PERCENT = 5
 
 
@@ -21,7 +24,7 @@ def read_report(path):
         raise BadReport(f"cannot read {path}: {error.strerror}")
     fields = {}
     for number, line in enumerate(lines, 1):
-        if not line.strip() or TIMING.match(line):
+        if not line.strip() or TIMING.match(line) or SLACK.match(line):
             continue
         key = next((key for key in NUMBERS + TEXTS if line.startswith(key + " ")), None)
         if key is None:
