@@ -100,6 +100,15 @@ set restored [lmap name $wired {
   set name
 }]
 copy_routed_wires $eco_start.odb $restored
+
+# The nets of added cells have never had wires.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getName] ni $stale
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend stale [$net getName]
+  }
+}
+puts "eco: [llength $stale] nets to route with the new ones"
 save_stage ${stage}_repair
 
 set route_start [clock seconds]
