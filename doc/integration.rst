@@ -12,10 +12,28 @@ The block comes in two revisions with the same netlist logic, pins, macros,
 power grid and clock tree. The base revision ``umbrail_xbar`` runs
 ``core_clk`` at 820 MHz and is run 10b's routed database (commit e89e048,
 ``runs/r10_eco_full_route.rst``), which passed ``signoff`` whole. The 850 MHz
-revision ``umbrail_xbar_eco`` is a timing ECO on that database (round 1,
-``eco/round1.tcl``, ``runs/r11_eco_round1.rst``): 92 cells added and 158
-resized, 250 of 101,591 instances. Both revisions passed ``signoff``; see
-Open items. The figures below name the revision that they were measured on.
+revision ``umbrail_xbar_eco`` is a timing ECO on that database. In release
+1.0 it was one round (``runs/r11_eco_round1.rst``): 92 cells added and 158
+resized, 250 of 101,591 instances, after which the whole design was routed
+again. Both revisions of release 1.0 passed ``signoff``; see Open items. The
+figures below name the revision that they were measured on.
+
+Changes since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base revision is unchanged. The 850 MHz revision is now built by two
+rounds that route only the nets whose pins changed or moved, with every other
+wire held as the base signed it off (run 13,
+``runs/r13_eco_incremental_route.rst``):
+
+* 12 cells added and 169 resized, 127 of them threshold voltage swaps in
+  place (181 of 101,591 instances).
+* 114 nets routed, 12 of them new. Of the base's nets, 94 have other wires.
+  Every other wire, the 8,008 clock nets' included, is the base's, so the
+  tree's wires are those of the signed-off base.
+* The revision's netlist, SPEF and timing views differ from release 1.0's and
+  must be taken again with ``make eco-handoff``.
+* The block is not yet released in this state (see Open items).
 
 Views
 -----
@@ -386,7 +404,8 @@ Hold of inputs                1,698  216.44 ps (215.92) 161.95 ps (161.54)
 
 The sessions that wrote the models timed the block itself with the model SDC.
 On run 10b at 1219.5 ps the worst setup slack was +7.69 ps at SS and the worst
-hold slack +3.71 ps at FF; on round 1 at 1176.5 ps, +5.47 ps and +6.22 ps.
+hold slack +3.71 ps at FF; on release 1.0's round 1 at 1176.5 ps, +5.47 ps and
++6.22 ps. The views of run 13's revision were not written yet.
 Hold inside the block is thin at FF. Where the chip times the block flat, or
 applies its own derates to the models' arcs, hold at the block's register
 inputs should be read again there.
@@ -400,6 +419,9 @@ commit 6f1a94d. The 850 MHz revision passed its whole ``signoff`` run
 (``SIGNOFF PASS``, 29 checks: setup +5.33 ps at SS and hold +8.09 ps at FF at
 1176.5 ps, 0.26% of instances touched) from commit d7dd707, recorded at
 commit 56d172a. The release state of both revisions is kept in the README.
+The 850 MHz revision of run 13, built by two rounds that route only their own
+nets, failed sign-off's ``routing`` and ``drc`` checks on 28 corner spacings
+between rerouted nets and held wires, and is not released.
 
 These items concern the views themselves.
 

@@ -47,9 +47,23 @@ Run  Commit   Stage        WNS (ps)   TNS (ns)  Hold (ps) Overflow DRC    Area (
 12b  085456b  sign-off     +7.55      0         +3.71     n/r      0      22,509      `r12_clean_rebuild` (base, ``make signoff`` from a fresh checkout and an empty build folder: SIGNOFF PASS)
 12b  085456b  eco round 1  n/r        n/r       n/r       n/r      0      n/r         `r12_clean_rebuild` (850 MHz revision rebuilt: round report equal to run 11's)
 12b  085456b  sign-off     +5.33      0         +8.09     n/r      0      22,521      `r12_clean_rebuild` (850 MHz revision, same ``make signoff``: SIGNOFF PASS; 3 h 26 min for the whole target)
+13   a0899c7  eco          +7.55      0         +3.71     n/r      0      22,698      `r13_eco_incremental_route` (base rebuilt by ``make gds``: every stage report as in runs 10b to 12b)
+13   6352d2d  sign-off     +7.55      0         +3.71     n/r      0      22,509      `r13_eco_incremental_route` (base with the new bench: SIGNOFF PASS, 29 passed, own checks 0 of 6 failed)
+13a  work     eco round 1  -2.51      -0.003    +8.80     n/r      1      n/r         `r13_eco_incremental_route` (stale nets alone routed, every other wire held; one short left)
+13b  work     eco round 1  n/r        n/r       n/r       n/r      0      n/r         `r13_eco_incremental_route` (swaps in place kept; 311 nets left without wires, timing not valid)
+13c  work     eco round 1  -12.82     -0.056    +6.27     n/r      0      n/r         `r13_eco_incremental_route` (wires restored, 16 ps setup margin)
+13d  work     eco round 1  -3.21      -0.004    +6.27     n/r      0      n/r         `r13_eco_incremental_route` (10 ps setup margin)
+13e  work     eco round 1  -4.69      -0.008    +6.27     n/r      0      n/r         `r13_eco_incremental_route` (route stage's guides added)
+13   69e4a91  eco round 1  -4.69      -0.008    +6.27     n/r      0      n/r         `r13_eco_incremental_route` (report equal to 13e; 11 new nets left unrouted)
+13   69e4a91  eco round 2  +6.80      0         +6.27     n/r      0      n/r         `r13_eco_incremental_route` (sign-off stopped: 12 nets open)
+13   fc5d688  eco round 1  -4.77      -0.009    +6.27     n/r      0      n/r         `r13_eco_incremental_route` (110 nets routed in 6.7 min, every other wire held)
+13   fc5d688  eco round 2  +6.57      0         +6.27     n/r      0      n/r         `r13_eco_incremental_route` (on round 1's extracted wires; 4 nets routed in 1.2 min)
+13   fc5d688  sign-off     +6.6       0         +6.3      n/r      28     n/r         `r13_eco_incremental_route` (850 MHz revision: ``routing`` and ``drc`` failed on corner spacings to held wires)
 ==== ======== ============ ========== ========= ========= ======== ====== =========== ===================
 
-n/r: not reached or not read in that run. The DRC figures of the route rows of
+n/r: not reached or not read in that run. ``work``: trial scripts that were
+changed again before commit 69e4a91; ``runs/r13_eco_incremental_route.rst``
+says what each held. The DRC figures of the route rows of
 runs 6 to 8 are the detailed router's own counts after its first pass, and run
 9's its count at the end of its schedule. The timing of run 8 and of run 9's
 route row is the flow's own, on parasitics extracted from the routed database.

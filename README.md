@@ -25,7 +25,7 @@ applicable: frozen, antenna, rebuilt, levels, faults, record`, with nothing in
 carry its repair to a clean route by routing the whole design again from the
 guides (`runs/r10_eco_full_route.rst`).
 
-The 850 MHz revision `umbrail_xbar_eco` is **signed off**: one ECO round on
+The 850 MHz revision `umbrail_xbar_eco` of release 1.0 is **signed off**: one ECO round on
 run 10b's routed database (`eco/round1.tcl`, `runs/r11_eco_round1.rst`) and
 the revision's whole `signoff` run (`make eco-signoff SIGNOFF_ARGS=--record`
 from commit d7dd707 on the round built at e89e048) ended in `SIGNOFF PASS
@@ -60,6 +60,24 @@ differs from the release commit 56d172a only in documents, the hand-off
 views' scripts, their test and the makefiles' hand-off and stage-time lines,
 none of them an input of a stage or of a sign-off check.
 
+**The 850 MHz revision after release 1.0 (run 13).** The revision is now
+built by two ECO rounds that route only the nets whose pins changed or moved,
+with every other wire of the base held as it was signed off (`eco/round.tcl`,
+`eco/route_nets.tcl`, `runs/r13_eco_incremental_route.rst`). Round 1 repairs
+on the base's extracted wires and round 2 on round 1's: 12 cells added and
+169 resized (181 of 101,591, 0.18%), 114 nets routed in 7.9 minutes of
+detailed routing with no violation, against the whole design in run 11. All
+8,008 clock nets keep the base's wires (`make clock-wires`). Round 2's report
+reads +6.57 ps setup at SS and +6.27 ps hold at FF on its extracted wires.
+Its `signoff` run (`make eco-signoff`, commit fc5d688) gave +6.6 ps setup at
+SS and +6.3 ps hold at FF, and passed `frozen`, `equiv`, `lvs` and the other
+timing and function checks, but **failed `routing` and `drc`**: 28 corner
+spacing violations between rerouted nets and held wires, which the routing
+session does not judge (`signoff/pending`). This state of the revision is
+therefore not signed off. Release 1.1 is not yet made: `make signoff` from a clean
+checkout and `make release` on this state are still to run, and release 1.0
+stays commit 56d172a.
+
 The items that stay open are listed under Open items. The figures below come
 from the runs named in the table and are listed in `runs/runs.rst`.
 
@@ -71,6 +89,8 @@ from the runs named in the table and are listed in `runs/runs.rst`.
 | Setup WNS / TNS at 820 MHz, SS | 0 / 0 | +7.55 ps at SS, +206.2 ps at TT, +299.0 ps at FF (sign-off, func); shift mode +4.02 ns | run 10b (e89e048) |
 | Setup WNS / TNS at 850 MHz (ECO), SS | 0 / 0 | +5.33 ps / 0 at SS, +189.1 ps at TT, +278.6 ps at FF (sign-off of `umbrail_xbar_eco`, func); the base before the round: -35.45 ps / -1.400 ns, 157 endpoints (`make timing-850`) | run 11 (round 1, e89e048; sign-off d7dd707) |
 | Hold at 850 MHz (ECO) | clean | +8.09 ps at FF, +15.8 ps at TT, +23.3 ps at SS (sign-off of `umbrail_xbar_eco`) | run 11 |
+| Setup and hold at 850 MHz, rounds routing only their nets | 0 / clean | setup +6.6 ps at SS, +183.5 ps at TT, +272.8 ps at FF; hold +6.3 ps at FF, +16.3 ps at TT, +24.5 ps at SS (sign-off of `umbrail_xbar_eco`; its `routing` and `drc` checks failed) | run 13 (fc5d688) |
+| Clock nets with wires changed by the ECO | 0 | 0 of 8,008 (`make clock-wires`); 114 nets routed, 94 of the base's nets with other wires | run 13 (fc5d688) |
 | Instances touched by the ECO rounds | at most 5% | 0.26%: sign-off's `frozen` figures count 92 added, 158 resized and 14 moved (264 of 101,571); the round's report counts each cell once, 250 (`scripts/eco_budget.py`) | run 11 |
 | Hold at SS and FF | clean | +3.71 ps at FF, +11.6 ps at TT, +19.8 ps at SS (sign-off, both modes) | run 10b (e89e048) |
 | SLVT share of cells | at most 25% (20% held in the base) | 0.8% of the final netlist's 101,571 cells (`slvt_share`); 0.9% of 101,663 after ECO round 1 | run 10b (e89e048), run 11 |
@@ -128,7 +148,8 @@ project's sign-off; only its `SIGNOFF PASS` verdict signs the design off.
 | `make picture` | the routed layout picture in `runs/` |
 | `make handoff`, `make eco-handoff` | the hand-off views of the routed base in `build/umbrail_xbar/handoff/` and of the 850 MHz revision in `build/umbrail_xbar_eco/handoff/`: GDS, LEF, netlist, an SDC for each mode, the scan chain file, SPEF and a timing model at each corner, read back at the end (`doc/integration.rst`) |
 | `make timing-850` | times a routed database at 1176.5 ps, a report for the 850 MHz revision |
-| `make eco-round1`, `eco-budget`, `eco-gds`, `eco-signoff` | the 850 MHz revision `umbrail_xbar_eco`: its repair round on the base's routed database, the 5% instance budget, its GDS and its sign-off (`signoff/umbrail_xbar_eco.toml`) |
+| `make eco-round1`, `eco-round2`, `eco-budget`, `eco-gds`, `eco-signoff` | the 850 MHz revision `umbrail_xbar_eco`: its two repair rounds (the first on the base's routed database, the second on the first's extracted wires), the 5% instance budget, its GDS and its sign-off (`signoff/umbrail_xbar_eco.toml`) with the budget, SLVT and clock wire checks |
+| `make clock-wires` | the clock nets whose wires differ between the base and the 850 MHz revision (`CLOCK_WIRES_START`, `CLOCK_WIRES_END`); fails above zero |
 | `make release` | both revisions' whole `signoff` runs with `--release` (an open item fails), side by side, into `build/signoff/release/` |
 
 The test command is `make test` (`.ci/run` calls it). Each stage of the flow is
@@ -140,9 +161,10 @@ detailed pass gave run 7's count exactly). A `THREADS` on the command line used
 to override that setting, so run 9's global and detailed route ran on 8
 threads, not the 12 and 14 that the makefile named then.
 
-CI took 11 min 23 s on a clean clone of commit 085456b with an empty HOME,
-beside the first 12 minutes of run 12b's `make signoff`, within its 20-minute
-aim. Global placement is its longest step: 492 s on 8 threads in that run
+CI took 13 min 7 s on a clean clone of commit 69e4a91 with an empty HOME,
+beside run 13's first ECO round on 8 threads, and 11 min 23 s on a clean
+clone of commit 085456b beside the first 12 minutes of run 12b's `make
+signoff`, within its 20-minute aim. Global placement is its longest step: 492 s on 8 threads in that run
 (`logs/stage_times.txt`), after 47 s of synthesis and 24 s of floorplan. On
 the machine before, the same steps were about twice as slow: 23 min 25 s for
 a clean clone of a8a9126 alone, and 27 minutes for 6881461 and 6f1a94d beside
@@ -160,34 +182,48 @@ Each script was seen to fail once on a bad input.
 | `scripts/check_floorplan.tcl` | utilization, keep-outs, pin sides, macro orientation, chains, routing layers | the floorplan database taken as placed (9 misses), one macro flipped and unfixed (5 misses) |
 | `scripts/port_skew.tcl` | port registers within 58 ps of the mean clock arrival | `tests/cases/port_skew_late_register.tcl` (one port register 228 ps late) |
 | `scripts/eco_budget.py` | instances touched by the ECO rounds within 5%, every report line read | `tests/cases/eco_budget/over_budget.txt` (5.02%), `truncated.txt` (a count that is not a number) |
+| `scripts/clock_wires.tcl` | no clock net's wires differ between the signed-off base and the 850 MHz revision (8,008 clock nets traced from the clock ports) | `tests/cases/clock_wires_bad.sh`: the revision's database with three clock nets drawn one track to the side, and a missing database |
 | `scripts/handoff_check.tcl` | hand-off views read back: each mode's SDC alone, chain file against the netlist, LEF and model pins, model arcs | `tests/cases/handoff_bad_views.sh` on run 10b's views: shift SDC with `scan_en` at 0, chain file short of one flop, functional SDC without clock propagation |
 
 ## Open items
 
 These are the items not met or not yet measured.
 
-* The round's report counts each touched cell once (250, a resized cell that
-  also moved counts as resized), while sign-off's `frozen` figures count the
-  14 resized cells that legalisation moved a second time (264, 0.26%). Both
-  lie far inside the 5% budget; `scripts/eco_budget.py` reads the round's
-  report.
+* The 850 MHz revision of run 13 fails sign-off's `routing` (28 corner
+  spacing violations on M2 and M3) and `drc` (6 markers of M2.S.6 and M3.S.6),
+  each between a net that the rounds routed and a held wire. The routing
+  session holds those wires as special wiring and ended with no violation, so
+  it does not judge corner spacing against them. Both checks stand in
+  `signoff/pending` (`runs/r13_eco_incremental_route.rst`).
+* Release 1.1 (the 850 MHz revision of run 13) needs that fix, then `make
+  signoff` from a clean checkout and `make release` on its commit; neither has
+  run yet.
+* The round reports count each touched cell once per round (181 over both
+  rounds); sign-off's `frozen` figures compare the final layout with the
+  base. Both lie far inside the 5% budget; `scripts/eco_budget.py` reads the
+  round reports.
 * The whole chain from a clean checkout took 3 h 26 min on this machine
   (run 12b); on the machine before, its parts took about 2.3 times as long
   (run 12a, `runs/r12_clean_rebuild.rst`), so the time of `make signoff`
-  depends strongly on the machine. The two whole-design detailed routes (the
-  ECO stage's and the round's, next item) took 26 min 38 s and 31 min 38 s of
-  run 12b on 8 threads.
-* The ECO stage and the 850 MHz round route the whole design again after
-  their repair (about 1 h 10 min on 8 threads on the machine of runs 9 to
-  11, 26 to 32 minutes in run 12b), not only the nets they
-  touched. The router's incremental route stopped with DRT-1231 on an
-  unchanged pin, and the cause inside the router was not found
-  (`runs/r10_eco_full_route.rst`).
+  depends strongly on the machine. The two whole-design detailed routes of
+  that run (the ECO stage's and run 11's round) took 26 min 38 s and 31 min
+  38 s on 8 threads; the rounds of run 13 route 114 nets in 7.9 minutes.
+* The base's ECO stage still routes the whole design again after its repair
+  (26 min 38 s of detailed route in run 12b), as released. Its incremental
+  route stops with DRT-1231 on an unchanged pin, repeated in run 13 as the
+  first route of a fresh session; with that pin's net removed as well it
+  stopped on another unchanged pin. The cause inside the router was not
+  found (`runs/r13_eco_incremental_route.rst`). The 850 MHz rounds route in a
+  session that holds every other net as special wiring and have not met it.
+* A net routed again beside held wires can land on lower layers than its
+  signed-off wire (twice the resistance, up to 27 ps more delay in run 13),
+  which the repair does not see. Round 2 repairs on round 1's extracted wires
+  for that reason, and a larger margin in round 1 made it worse.
 * The clock gate enables of the input buffers (`u_next_gate`) stay the
   critical paths at both frequencies: about a nanosecond of allocator logic
   from the credit registers, launched about 150 ps later in the tree than the
   gate copies are clocked. The ECO repair closes them by sizing and threshold
-  swaps (137 cells in the base's ECO stage, 158 in the 850 MHz round); no
+  swaps (137 cells in the base's ECO stage, 169 in the 850 MHz rounds); no
   structural change has been made.
 * The mutant check leaves 1 of 30 survivors (29 caught). It changes
   `reg_rdata` outside a read, which `doc/interface.rst` states as not
