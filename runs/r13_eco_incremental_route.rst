@@ -145,8 +145,15 @@ coverage and mutants, among others, and failed two checks:
 - ``drc``: the same fault in the deck's terms, 2 markers of M2.S.6 and 4 of
   M3.S.6 (20 nm corner to corner) in the 89 windows that it ran.
 
-Both stand in ``signoff/pending``. The revision is not signed off in this
-state; release 1.0 stays as it was.
+The run ended in::
+
+    SIGNOFF FAIL umbrail_xbar_eco (not signed off): 27 passed; failed: routing, drc; not applicable: antenna, rebuilt, levels, faults, record
+
+Its goals passed, ``nets_rerouted`` within 114 and ``eco_touched_pct`` at
+0.19%. ``--record`` rewrote the revision's rows of ``runs/signoff.csv``; they
+were set back to release 1.0's figures, since the run failed. Both failures
+stand in ``signoff/pending``. The revision is not signed off in this state;
+release 1.0 stays as it was.
 
 Timing at 1176.5 ps, from the check's reports, against run 11's sign-off:
 

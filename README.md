@@ -71,7 +71,8 @@ detailed routing with no violation, against the whole design in run 11. All
 reads +6.57 ps setup at SS and +6.27 ps hold at FF on its extracted wires.
 Its `signoff` run (`make eco-signoff`, commit fc5d688) gave +6.6 ps setup at
 SS and +6.3 ps hold at FF, and passed `frozen`, `equiv`, `lvs` and the other
-timing and function checks, but **failed `routing` and `drc`**: 28 corner
+timing and function checks (`SIGNOFF FAIL umbrail_xbar_eco: 27 passed;
+failed: routing, drc`), so it **failed `routing` and `drc`**: 28 corner
 spacing violations between rerouted nets and held wires, which the routing
 session does not judge (`signoff/pending`). This state of the revision is
 therefore not signed off. Release 1.1 is not yet made: `make signoff` from a clean
@@ -195,6 +196,7 @@ These are the items not met or not yet measured.
   session holds those wires as special wiring and ended with no violation, so
   it does not judge corner spacing against them. Both checks stand in
   `signoff/pending` (`runs/r13_eco_incremental_route.rst`).
+* CI took 12 min 37 s on a clean clone of b157e85 beside that sign-off run.
 * Release 1.1 (the 850 MHz revision of run 13) needs that fix, then `make
   signoff` from a clean checkout and `make release` on its commit; neither has
   run yet.
