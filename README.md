@@ -162,8 +162,9 @@ detailed pass gave run 7's count exactly). A `THREADS` on the command line used
 to override that setting, so run 9's global and detailed route ran on 8
 threads, not the 12 and 14 that the makefile named then.
 
-CI took 13 min 7 s on a clean clone of commit 69e4a91 with an empty HOME,
-beside run 13's first ECO round on 8 threads, and 11 min 23 s on a clean
+CI took 12 min 37 s on a clean clone of commit b157e85 with an empty HOME,
+beside run 13's sign-off of the 850 MHz revision, 13 min 7 s on one of
+69e4a91 beside run 13's first ECO round on 8 threads, and 11 min 23 s on a clean
 clone of commit 085456b beside the first 12 minutes of run 12b's `make
 signoff`, within its 20-minute aim. Global placement is its longest step: 492 s on 8 threads in that run
 (`logs/stage_times.txt`), after 47 s of synthesis and 24 s of floorplan. On
@@ -196,7 +197,6 @@ These are the items not met or not yet measured.
   session holds those wires as special wiring and ended with no violation, so
   it does not judge corner spacing against them. Both checks stand in
   `signoff/pending` (`runs/r13_eco_incremental_route.rst`).
-* CI took 12 min 37 s on a clean clone of b157e85 beside that sign-off run.
 * Release 1.1 (the 850 MHz revision of run 13) needs that fix, then `make
   signoff` from a clean checkout and `make release` on its commit; neither has
   run yet.
