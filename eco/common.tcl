@@ -180,6 +180,14 @@ proc destroy_stale_wires {pins_before changed} {
   return $stale
 }
 
+# Violations of a router report that name a routing obstruction of the session.
+proc obstruction_violations {report} {
+  set handle [open $report]
+  set count [regexp -all -line {^\s*srcs:.*obstruction:} [read $handle]]
+  close $handle
+  return $count
+}
+
 proc route_violations {report} {
   set handle [open $report]
   set count [regexp -all -line {^\s*violation type:} [read $handle]]
@@ -218,43 +226,288 @@ proc slack_lines {label} {
 
 # ROUTE OF THE STALE NETS
 # The design goes to the routing session as DEF, with the guides of the listed nets only, and
-# each routed wire is copied back and read again to confirm the copy. A held signal net that a
-# violation names is released and routed too, in a new session, at most route_attempts times.
-# Clock nets are never released.
-set route_attempts 3
+# each routed wire is copied back and read again to confirm the copy. The copied wires are then
+# checked with every net as regular wiring (check_routed_wires), since the routing session
+# judges no corner spacing to held wires, and that check decides. Each routed net that a
+# violation names is routed again in a new session, while every other wire stays held:
+# - against a held wire, with routing obstructions over that wire's shapes near the violation,
+#   grown so that the router's own spacing to them keeps the corner spacing (keep_out).
+#   Obstructions of earlier attempts stay.
+# - against another routed net, with that net in the same session, where the router judges
+#   the two against each other.
+# - where an earlier session left the net a violation within pinned_reach (um) of this one,
+#   its pins leave the router no other way: the held signal nets of the violation are released
+#   and routed with it, without the obstructions over their old wires and within guides drawn
+#   round them (wire_guides). Clock nets are never released.
+# A violation names at least one net routed in the latest session, since every other one was
+# routed again, so from the second session on only the box of that session's wires is checked.
+# At most route_attempts sessions run.
+set route_attempts 10
+set pinned_reach 0.5
+set released_margin 0.3
 
-proc route_nets {names stage report start} {
-  global build_dir route_attempts
+proc route_nets {names stage report check_report start} {
+  global build_dir route_attempts pinned_reach released_margin
   set block [ord::get_db_block]
   set start_db [odb::dbDatabase_create]
   odb::read_db $start_db $start
   set start_block [[$start_db getChip] getBlock]
+  set obstructions [dict create]
+  set history [dict create]
+  set to_route $names
   set released {}
   for {set attempt 1} {1} {incr attempt} {
     set prefix $build_dir/${stage}_route
-    route_session $names $prefix $report $attempt [start_guides $start_block $names]
-    set neighbours {}
-    foreach name [violation_nets $report] {
-      set net [$block findNet $name]
-      if {$name ni $names && $net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isSpecial]} {
-        lappend neighbours $name
-      }
-    }
-    set neighbours [lsort -unique $neighbours]
-    if {![llength $neighbours] || $attempt == $route_attempts} {
+    set tight [wire_guides $start_block [lmap name $to_route { expr {$name in $released ? $name : [continue]} }] $released_margin]
+    route_session $to_route $prefix $report $attempt [start_guides $start_block $to_route] [concat {*}[dict values $obstructions]] $tight
+    copy_routed_wires $prefix.odb $to_route
+    set box [expr {$attempt == 1 ? {} : [wire_box $to_route 1.0]}]
+    check_routed_wires $names $prefix $check_report $box
+    set violations [check_violations $check_report]
+    if {![llength $violations] || $attempt == $route_attempts} {
       break
     }
-    puts "eco: attempt $attempt left [route_violations $report] violations, released [join $neighbours {, }]"
+    set again {}
+    set neighbours {}
+    foreach violation $violations {
+      lassign $violation type sources layer box
+      lassign $box left bottom right top
+      set x [expr {($left + $right) / 2.0}]
+      set y [expr {($bottom + $top) / 2.0}]
+      set routed {}
+      set held {}
+      foreach name $sources {
+        if {$name in $names} {
+          lappend routed $name
+        } else {
+          lappend held $name
+        }
+      }
+      lappend again {*}$routed
+      set pinned 0
+      foreach name $routed {
+        foreach place [expr {[dict exists $history $name] ? [dict get $history $name] : {}}] {
+          lassign $place px py earlier
+          if {$earlier < $attempt && hypot($px - $x, $py - $y) <= $pinned_reach} {
+            set pinned 1
+          }
+        }
+        dict lappend history $name [list $x $y $attempt]
+      }
+      set releasable {}
+      foreach name $held {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          lappend releasable $name
+        }
+      }
+      if {$pinned && [llength $releasable]} {
+        lappend neighbours {*}$releasable
+      } else {
+        foreach name $held {
+          dict lappend obstructions $name {*}[keep_out [list $name] $layer $box]
+        }
+      }
+    }
+    set again [lsort -unique $again]
+    set neighbours [lsort -unique $neighbours]
+    puts "eco: attempt $attempt left [llength $violations] violations in the wire check, routing again [join $again {, }];\
+      released [join $neighbours {, }]"
     file copy -force $report $report.$attempt
-    foreach name $neighbours {
+    file copy -force $check_report $check_report.$attempt
+    set to_route [concat $again $neighbours]
+    foreach name $to_route {
       odb::dbWire_destroy [[$block findNet $name] getWire]
     }
     lappend names {*}$neighbours
     lappend released {*}$neighbours
+    foreach name $neighbours {
+      dict unset obstructions $name
+    }
   }
   odb::dbDatabase_destroy $start_db
-  copy_routed_wires $prefix.odb $names
   return $released
+}
+
+# The box of the wires of some nets, grown by a margin in um, as the checker takes it.
+proc wire_box {names margin} {
+  set block [ord::get_db_block]
+  set grow [expr {round($margin * [$block getDbUnitsPerMicron])}]
+  set xs {}
+  set ys {}
+  foreach name $names {
+    foreach token [wire_tokens [[$block findNet $name] getWire]] {
+      if {[lindex $token 0] in {point point_ext}} {
+        lappend xs [lindex $token 1]
+        lappend ys [lindex $token 2]
+      }
+    }
+  }
+  if {![llength $xs]} {
+    error "no wire to check of [join $names {, }]"
+  }
+  return [list [expr {[tcl::mathfunc::min {*}$xs] - $grow}] [expr {[tcl::mathfunc::min {*}$ys] - $grow}] \
+    [expr {[tcl::mathfunc::max {*}$xs] + $grow}] [expr {[tcl::mathfunc::max {*}$ys] + $grow}]]
+}
+
+# KEEP-OUT
+# The router keeps its new wires at least the layer's minimum spacing, measured as a distance,
+# from an obstruction, while corner spacing (LEF58_CORNERSPACING in the kit's technology LEF,
+# in um) holds whenever both offsets fall short of it. An obstruction grown by the corner spacing
+# less the minimum spacing over the square root of two therefore keeps both. Each shape of the
+# held net on the violation's layer that comes within the corner spacing of the violation is
+# covered, or the violation's own box where the net has no such shape.
+set corner_spacing {M1 0.018 M2 0.02 M3 0.02 M4 0.048 M5 0.048 M6 0.048 M7 0.075}
+
+proc keep_out {held layer_name box} {
+  global corner_spacing
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set layer [[[$block getDataBase] getTech] findLayer $layer_name]
+  set corner [expr {[dict exists $corner_spacing $layer_name] ? [dict get $corner_spacing $layer_name] : 0.02}]
+  set spacing [expr {[$layer getType] eq "ROUTING" ? [$layer getSpacing] / double($units) : 0.0}]
+  set grow [expr {int(ceil(($corner - $spacing / sqrt(2.0)) * $units))}]
+  set reach [expr {int(ceil($corner * $units))}]
+  lassign [lmap value $box { expr {round($value * $units)} }] left bottom right top
+  set window [list [expr {$left - $reach}] [expr {$bottom - $reach}] [expr {$right + $reach}] [expr {$top + $reach}]]
+  set boxes {}
+  foreach name $held {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      lappend boxes {*}[net_shapes $net $layer $window]
+    }
+  }
+  if {![llength $boxes]} {
+    set boxes [list [list $left $bottom $right $top]]
+  }
+  return [lmap shape $boxes {
+    lassign $shape x0 y0 x1 y1
+    list $layer_name [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}]
+  }]
+}
+
+# Wire and special wire shapes of a net on one layer that meet a window, in database units.
+proc net_shapes {net layer window} {
+  lassign $window wx0 wy0 wx1 wy1
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set paths [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          lassign [$shape getViaXY] x y
+          foreach via_box [$via getBoxes] {
+            if {[$via_box getTechLayer] eq $layer} {
+              lappend shapes [list [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] \
+                [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]]
+            }
+          }
+        } elseif {[$shape getTechLayer] eq $layer} {
+          set rect [$shape getBox]
+          lappend shapes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+      }
+    }
+    odb::delete_dbWirePathItr $paths
+    odb::delete_dbWirePath $path
+    odb::delete_dbWirePathShape $path_shape
+  }
+  foreach special [$net getSWires] {
+    foreach sbox [$special getWires] {
+      if {![$sbox isVia] && [$sbox getTechLayer] eq $layer} {
+        lappend shapes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+  }
+  return [lmap shape $shapes {
+    lassign $shape x0 y0 x1 y1
+    if {$x1 < $wx0 || $x0 > $wx1 || $y1 < $wy0 || $y0 > $wy1} continue
+    set shape
+  }]
+}
+
+# The violations of a check report as {type sources layer {left bottom right top}}, the box in um.
+proc check_violations {report} {
+  set handle [open $report]
+  set lines [split [string trim [read $handle]] \n]
+  close $handle
+  set violations {}
+  foreach {line sources box} $lines {
+    if {![regexp {^violation type: (.*)$} $line -> type]
+        || ![regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} $box -> left bottom right top layer]} {
+      error "$report: unparsed violation: $line $box"
+    }
+    set names [lmap source [regexp -all -inline {net:\S+} $sources] { string range $source 4 end }]
+    lappend violations [list $type $names $layer [list $left $bottom $right $top]]
+  }
+  return $violations
+}
+
+# WIRE CHECK
+# In the routing session the router judges no corner spacing between its new wires and the
+# held special wiring: run 13's round 1 route database, checked so, reads no violation where
+# the same wires as regular wiring read three (runs/r14_wire_check.rst). The database with the
+# copied wires is therefore checked by the router's own checker in a session of its own, with
+# every net regular, and each violation that names a routed net is kept. The checker also
+# reports shapes of the base that sign-off's routing check passes, which name no routed net.
+proc check_routed_wires {names prefix report box} {
+  global build_dir
+  write_db $prefix.check.odb
+  set handle [open $prefix.check.tcl w]
+  # The guides are not read by the checker; without them its session takes less memory.
+  puts $handle [join [list "read_db $prefix.check.odb" \
+    "foreach net \[\[ord::get_db_block\] getNets\] { foreach guide \[\$net getGuides\] { odb::dbGuide_destroy \$guide } }" \
+    "drt::check_drc [expr {[llength $box] ? "-box {$box} " : ""}]-output_file $prefix.check.all"] \n]
+  close $handle
+  file delete $prefix.check.all
+  exec openroad -exit -no_init -threads [ord::thread_count] -log $build_dir/logs/[file tail $prefix]_check.log \
+    $prefix.check.tcl > /dev/null 2>@1
+  if {![file exists $prefix.check.all]} {
+    error "the wire check wrote no report"
+  }
+  file delete $prefix.check.odb
+
+  set routed [dict create]
+  foreach name $names {
+    dict set routed $name 1
+  }
+  set handle [open $prefix.check.all]
+  set lines [split [read $handle] \n]
+  close $handle
+  set kept {}
+  set all 0
+  for {set index 0} {$index < [llength $lines]} {incr index} {
+    set line [lindex $lines $index]
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    set sources [lindex $lines [expr {$index + 1}]]
+    set box [lindex $lines [expr {$index + 2}]]
+    if {![regexp {^violation type: } $line] || ![regexp {^\s*srcs:} $sources] || ![regexp {^\s*bbox = } $box]} {
+      error "wire check: unparsed line [expr {$index + 1}] of $prefix.check.all: $line"
+    }
+    incr all
+    foreach source [regexp -all -inline {net:\S+} $sources] {
+      if {[dict exists $routed [string range $source 4 end]]} {
+        lappend kept $line $sources $box
+        break
+      }
+    }
+    incr index 2
+  }
+  set handle [open $report w]
+  puts -nonewline $handle [join [lmap line $kept { string cat $line \n }] ""]
+  close $handle
+  puts "eco: wire check, [expr {[llength $kept] / 3}] of $all violations name a routed net"
 }
 
 # The incremental global route gave long nets guides on M2 alone (an 80 um run, routed with
@@ -280,10 +533,8 @@ proc violation_nets {report} {
   set names {}
   foreach line [split [read $handle] \n] {
     if {[regexp {^\s*srcs:} $line]} {
-      foreach source [lrange $line 1 end] {
-        if {[string match net:* $source]} {
-          lappend names [string range $source 4 end]
-        }
+      foreach source [regexp -all -inline {net:\S+} $line] {
+        lappend names [string range $source 4 end]
       }
     }
   }
@@ -291,14 +542,55 @@ proc violation_nets {report} {
   return $names
 }
 
-proc route_session {names prefix report attempt start_guides} {
+# A released net is routed within guides drawn round its signed-off wire, grown by a margin in
+# um on the layers that the wire uses, so that away from the violation its new wire keeps to the
+# old path and meets the same neighbours.
+proc wire_guides {start_block names margin} {
+  set grow [expr {round($margin * [$start_block getDbUnitsPerMicron])}]
+  set guides [dict create]
+  foreach name $names {
+    set wire [[$start_block findNet $name] getWire]
+    set paths [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          lassign [$shape getViaXY] x y
+          set boxes [list [list $x $y $x $y [[$via getBottomLayer] getName]] [list $x $y $x $y [[$via getTopLayer] getName]]]
+        } else {
+          set box [$shape getBox]
+          set boxes [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$shape getTechLayer] getName]]]
+        }
+        foreach box $boxes {
+          lassign $box x0 y0 x1 y1 layer
+          dict lappend guides $name "[expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}] $layer"
+        }
+      }
+    }
+    odb::delete_dbWirePathItr $paths
+    odb::delete_dbWirePath $path
+    odb::delete_dbWirePathShape $path_shape
+  }
+  return $guides
+}
+
+proc route_session {names prefix report attempt start_guides obstructions {tight {}}} {
   global build_dir design
   write_def $prefix.def
   write_guides $prefix.all_guides
 
   set listed [dict create]
   foreach name $names {
-    dict set listed $name 1
+    if {![dict exists $tight $name]} {
+      dict set listed $name 1
+    }
   }
   set input [open $prefix.all_guides]
   set output [open $prefix.guides w]
@@ -322,17 +614,23 @@ proc route_session {names prefix report attempt start_guides} {
     }
   }
   close $input
+  dict for {name guides} $tight {
+    puts $output [join [list $name ( {*}$guides )] \n]
+  }
   close $output
   file delete $prefix.all_guides
 
   set handle [open $prefix.nets w]
   puts $handle [join $names \n]
   close $handle
+  set handle [open $prefix.obstructions w]
+  puts -nonewline $handle [join [lmap obstruction $obstructions { string cat $obstruction \n }] ""]
+  close $handle
 
   set handle [open $prefix.tcl w]
   puts $handle [join [list "source flow/$design/setup.tcl" "source flow/lib/common.tcl" "source flow/lib/repair_vt.tcl" \
     "set route_def $prefix.def" "set route_guides $prefix.guides" "set route_nets $prefix.nets" \
-    "set route_drc $report" "set route_last_pass 24" "set route_out $prefix.odb" \
+    "set route_drc $report" "set route_last_pass 24" "set route_out $prefix.odb" "set route_obstructions $prefix.obstructions" \
     "source eco/route_nets.tcl"] \n]
   close $handle
   file delete $prefix.odb

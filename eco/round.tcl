@@ -116,12 +116,15 @@ set released {}
 if {$eco_detail_route && $eco_route_scope eq "whole"} {
   eco_detailed_route $reports/$stage.drc.rpt 24
 } elseif {$eco_detail_route} {
-  set released [route_nets $stale $stage $reports/$stage.drc.rpt $eco_start.odb]
+  set released [route_nets $stale $stage $reports/$stage.drc.rpt $reports/$stage.wire_check.rpt $eco_start.odb]
 }
 if {$eco_detail_route} {
   set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
   set violations [route_violations $reports/$stage.drc.rpt]
-  puts [format "eco: %d DRC violations after detailed route (scope %s), %.1f min" $violations $eco_route_scope $route_minutes]
+  set checked [expr {$eco_route_scope eq "whole" ? "n/a" : [route_violations $reports/$stage.wire_check.rpt]}]
+  set obstructed [expr {$eco_route_scope eq "whole" ? 0 : [obstruction_violations $reports/$stage.drc.rpt]}]
+  puts [format "eco: %d DRC violations after detailed route (scope %s), %s in the wire check, %.1f min" $violations $eco_route_scope \
+    $checked $route_minutes]
 }
 eco_fill
 check_placement -verbose
@@ -170,7 +173,7 @@ lappend lines "touched $round_total" "running total $running" \
   "after parasitics $parasitics"
 if {$eco_detail_route} {
   lappend lines "route scope $eco_route_scope" "stale nets [llength $stale]" "neighbours released [llength $released] $released" \
-    "route violations $violations" [format "route time %.1f min" $route_minutes]
+    "route violations $violations, $obstructed of them against the session's obstructions" "wire check violations $checked" [format "route time %.1f min" $route_minutes]
 }
 lappend lines {*}[summary_lines before $before] {*}[summary_lines after $after]
 lappend lines {*}$repair_view {*}[slack_lines "after $parasitics"]

@@ -24,6 +24,22 @@ foreach net [$block getNets] {
 }
 puts "route: $held nets held as special wiring, [dict size $routed] nets to route"
 
+# OBSTRUCTIONS
+# Each is a layer and a box in database units, over a corner spacing that an earlier attempt's
+# wire check found, so that the net routed again keeps clear of the held corner.
+set handle [open $route_obstructions]
+set obstructions [split [string trim [read $handle]] \n]
+close $handle
+set tech [[ord::get_db] getTech]
+foreach obstruction $obstructions {
+  if {$obstruction eq ""} {
+    continue
+  }
+  lassign $obstruction layer left bottom right top
+  odb::dbObstruction_create $block [$tech findLayer $layer] $left $bottom $right $top
+}
+puts "route: [llength [lsearch -all -not $obstructions {}]] obstructions"
+
 # DETAILED ROUTE
 read_guides $route_guides
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

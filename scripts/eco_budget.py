@@ -5,7 +5,7 @@ import sys
 KINDS = ("added", "removed", "resized", "moved")
 NUMBERS = ("round", "base cells", "touched", "running total", "budget") + KINDS
 TEXTS = ("start", "slvt share", "swapped in place", "wires restored", "nets rerouted", "after parasitics", "route scope", "stale nets",
-         "neighbours released", "route violations", "route time")
+         "neighbours released", "route violations", "wire check violations", "route time")
 TIMING = re.compile(r"^(before|after) (setup|hold) at \w+: WNS -?[0-9.]+ ps, TNS -?[0-9.]+ ps, \d+ failing endpoints$")
 SLACK = re.compile(r"^(repair view|after extracted|after global route)( at \w+: setup -?[0-9.]+ ps, hold -?[0-9.]+ ps|"
                    r": slew slack -?[0-9.]+% of the limit)$")
