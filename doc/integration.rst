@@ -23,14 +23,16 @@ Changes since release 1.0
 
 The base revision is unchanged. The 850 MHz revision is now built by two
 rounds that route only the nets whose pins changed or moved, with every other
-wire held as the base signed it off (run 13,
-``runs/r13_eco_incremental_route.rst``):
+wire held as the base signed it off, and that check their new wires against
+the held ones with the router's own checker (run 14,
+``runs/r14_wire_check.rst``; run 13, ``runs/r13_eco_incremental_route.rst``):
 
-* 12 cells added and 169 resized, 127 of them threshold voltage swaps in
-  place (181 of 101,591 instances).
-* 114 nets routed, 12 of them new. Of the base's nets, 94 have other wires.
-  Every other wire, the 8,008 clock nets' included, is the base's, so the
-  tree's wires are those of the signed-off base.
+* 12 cells added and 168 resized, 125 of them threshold voltage swaps in
+  place (180 of 101,591 instances).
+* 114 stale nets routed, and 3 of the base's signal nets released beside
+  them where a stale net's pins left the router no other way. Every other
+  wire, the 8,008 clock nets' included, is the base's, so the tree's wires
+  are those of the signed-off base.
 * The revision's netlist, SPEF and timing views differ from release 1.0's and
   must be taken again with ``make eco-handoff``.
 * The block is not yet released in this state (see Open items).
@@ -405,7 +407,7 @@ Hold of inputs                1,698  216.44 ps (215.92) 161.95 ps (161.54)
 The sessions that wrote the models timed the block itself with the model SDC.
 On run 10b at 1219.5 ps the worst setup slack was +7.69 ps at SS and the worst
 hold slack +3.71 ps at FF; on release 1.0's round 1 at 1176.5 ps, +5.47 ps and
-+6.22 ps. The views of run 13's revision were not written yet.
++6.22 ps. The views of the revision of runs 13 and 14 were not written yet.
 Hold inside the block is thin at FF. Where the chip times the block flat, or
 applies its own derates to the models' arcs, hold at the block's register
 inputs should be read again there.
@@ -421,7 +423,11 @@ commit 6f1a94d. The 850 MHz revision passed its whole ``signoff`` run
 commit 56d172a. The release state of both revisions is kept in the README.
 The 850 MHz revision of run 13, built by two rounds that route only their own
 nets, failed sign-off's ``routing`` and ``drc`` checks on 28 corner spacings
-between rerouted nets and held wires, and is not released.
+between rerouted nets and held wires. Run 14's rounds check their wires and
+mend them, and that revision's whole ``signoff`` run ended in
+``SIGNOFF PASS umbrail_xbar_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`` (setup +5.99 ps at SS, hold +6.27 ps at FF, commit
+cd3b5d8). It is not yet released: ``make signoff`` from a clean checkout and
+``make release`` are still to run.
 
 These items concern the views themselves.
 

@@ -59,11 +59,25 @@ Run  Commit   Stage        WNS (ps)   TNS (ns)  Hold (ps) Overflow DRC    Area (
 13   fc5d688  eco round 1  -4.77      -0.009    +6.27     n/r      0      n/r         `r13_eco_incremental_route` (110 nets routed in 6.7 min, every other wire held)
 13   fc5d688  eco round 2  +6.57      0         +6.27     n/r      0      n/r         `r13_eco_incremental_route` (on round 1's extracted wires; 4 nets routed in 1.2 min)
 13   fc5d688  sign-off     +6.6       0         +6.3      n/r      28     n/r         `r13_eco_incremental_route` (850 MHz revision: ``routing`` and ``drc`` failed on corner spacings to held wires)
+14a  work     eco round 1  n/r        n/r       n/r       n/r      34     n/r         `r14_wire_check` (wire check; named held nets released: 25, then 34; stopped)
+14b  work     eco round 1  n/r        n/r       n/r       n/r      8      n/r         `r14_wire_check` (obstructions over the violations' boxes: 14 router violations against them; stopped)
+14c  work     eco round 1  n/r        n/r       n/r       n/r      6      n/r         `r14_wire_check` (obstructions over the held shapes, nothing released; stopped)
+14d  work     eco round 1  n/r        n/r       n/r       n/r      10     n/r         `r14_wire_check` (14c with releases after any repeat; limit of five sessions)
+14e  work     eco round 1  n/r        n/r       n/r       n/r      4,036  n/r         `r14_wire_check` (18,581 neighbours kept regular; router's first pass; stopped)
+14f  work     eco round 1  n/r        n/r       n/r       n/r      36     n/r         `r14_wire_check` (releases only where a place fails twice; cascaded; stopped)
+14g  work     eco round 1  n/r        n/r       n/r       n/r      0      n/r         `r14_wire_check` (released nets routed round their old wires: clean in four sessions)
+14   6bc314a  sign-off     +7.55      0         +3.71     n/r      0      22,509      `r14_wire_check` (base, fresh clone: ``make gds`` and ``make signoff-base``, SIGNOFF PASS, own checks 0 of 6 failed)
+14   cd3b5d8  eco round 1  -7.29      -0.020    +6.27     n/r      0      n/r         `r14_wire_check` (109 stale nets and 3 released, four sessions, 16.6 min)
+14   cd3b5d8  eco round 2  +5.99      0         +6.27     n/r      0      n/r         `r14_wire_check` (5 nets, two sessions, 5.0 min)
+14   cd3b5d8  sign-off     +5.99      0         +6.27     n/r      0      22,513      `r14_wire_check` (850 MHz revision, whole run: SIGNOFF PASS; ``routing`` and ``drc`` clean)
 ==== ======== ============ ========== ========= ========= ======== ====== =========== ===================
 
 n/r: not reached or not read in that run. ``work``: trial scripts that were
-changed again before commit 69e4a91; ``runs/r13_eco_incremental_route.rst``
-says what each held. The DRC figures of the route rows of
+changed again before commit 69e4a91 (run 13) or cd3b5d8 (run 14);
+``runs/r13_eco_incremental_route.rst`` and ``runs/r14_wire_check.rst`` say
+what each held. The DRC figure of run 14's rounds and trials is the wire
+check's count after the last session (14e: the router's count after its
+first pass). The DRC figures of the route rows of
 runs 6 to 8 are the detailed router's own counts after its first pass, and run
 9's its count at the end of its schedule. The timing of run 8 and of run 9's
 route row is the flow's own, on parasitics extracted from the routed database.

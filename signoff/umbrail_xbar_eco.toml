@@ -61,9 +61,9 @@ min = 0
 
 # REROUTED NETS
 # The rounds route only the nets whose pins changed or moved, the nets of added cells and the
-# held neighbours that a violation released: 109 and 1 in round 1, 4 in round 2 (reports
-# eco_round1.txt and eco_round2.txt of run 13). Every other wire, the clock tree's included,
+# held neighbours that the wire check released: 109 and 3 in round 1, 5 in round 2 (reports
+# eco_round1.txt and eco_round2.txt of run 14). Every other wire, the clock tree's included,
 # stays the base's.
 [[goal]]
 figure = "nets_rerouted"
-max = 114
+max = 117

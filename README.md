@@ -60,24 +60,32 @@ differs from the release commit 56d172a only in documents, the hand-off
 views' scripts, their test and the makefiles' hand-off and stage-time lines,
 none of them an input of a stage or of a sign-off check.
 
-**The 850 MHz revision after release 1.0 (run 13).** The revision is now
-built by two ECO rounds that route only the nets whose pins changed or moved,
-with every other wire of the base held as it was signed off (`eco/round.tcl`,
-`eco/route_nets.tcl`, `runs/r13_eco_incremental_route.rst`). Round 1 repairs
-on the base's extracted wires and round 2 on round 1's: 12 cells added and
-169 resized (181 of 101,591, 0.18%), 114 nets routed in 7.9 minutes of
-detailed routing with no violation, against the whole design in run 11. All
-8,008 clock nets keep the base's wires (`make clock-wires`). Round 2's report
-reads +6.57 ps setup at SS and +6.27 ps hold at FF on its extracted wires.
-Its `signoff` run (`make eco-signoff`, commit fc5d688) gave +6.6 ps setup at
-SS and +6.3 ps hold at FF, and passed `frozen`, `equiv`, `lvs` and the other
-timing and function checks (`SIGNOFF FAIL umbrail_xbar_eco: 27 passed;
-failed: routing, drc`), so it **failed `routing` and `drc`**: 28 corner
-spacing violations between rerouted nets and held wires, which the routing
-session does not judge (`signoff/pending`). This state of the revision is
-therefore not signed off. Release 1.1 is not yet made: `make signoff` from a clean
-checkout and `make release` on this state are still to run, and release 1.0
-stays commit 56d172a.
+**The 850 MHz revision after release 1.0 (runs 13 and 14).** The revision is
+now built by two ECO rounds that route only the nets whose pins changed or
+moved, with every other wire of the base held as it was signed off
+(`eco/round.tcl`, `eco/route_nets.tcl`, `runs/r13_eco_incremental_route.rst`).
+Run 13's revision failed sign-off's `routing` and `drc` on 28 corner spacings
+between rerouted nets and held wires, which the routing session does not
+judge against special wiring. Since run 14 each round checks its copied
+wires with the router's own checker, every net regular, and routes a net
+that a violation names again beside obstructions over the held shapes,
+releasing a held signal net only where the same place fails twice
+(`runs/r14_wire_check.rst`). Round 1 routed 109 stale nets and released 3
+held ones in four sessions (16.6 min with the checks), round 2 routed 5 in
+two (5.0 min); the wire check and the router ended with no violation. 12
+cells added and 168 resized (180 of 101,591, 0.18%). All 8,008 clock nets
+keep the base's wires (`make clock-wires`). The revision's `signoff` run
+(`make eco-signoff SIGNOFF_ARGS=--record` on the rounds of commit cd3b5d8)
+ended in `SIGNOFF PASS umbrail_xbar_eco: 29 passed; not applicable:
+antenna, rebuilt, levels, faults, record`, with `routing` and `drc` clean,
+setup +5.99 ps at SS and hold +6.27 ps at FF, and its figures recorded in
+`runs/signoff.csv`. Release 1.1 is not yet made:
+`make signoff` from a clean checkout of this state and `make release` on its
+commit are still to run, and release 1.0 stays commit 56d172a. A fresh clone
+of commit 6bc314a rebuilt the base in this run with `make gds` (1 h 46 min,
+`6_final.odb` equal byte for byte to the base that the rounds started from)
+and passed `make signoff-base` (`SIGNOFF PASS umbrail_xbar: 28 passed`, own
+checks 0 of 6 failed, 55 min); the base's inputs are the same at cd3b5d8.
 
 The items that stay open are listed under Open items. The figures below come
 from the runs named in the table and are listed in `runs/runs.rst`.
@@ -90,8 +98,9 @@ from the runs named in the table and are listed in `runs/runs.rst`.
 | Setup WNS / TNS at 820 MHz, SS | 0 / 0 | +7.55 ps at SS, +206.2 ps at TT, +299.0 ps at FF (sign-off, func); shift mode +4.02 ns | run 10b (e89e048) |
 | Setup WNS / TNS at 850 MHz (ECO), SS | 0 / 0 | +5.33 ps / 0 at SS, +189.1 ps at TT, +278.6 ps at FF (sign-off of `umbrail_xbar_eco`, func); the base before the round: -35.45 ps / -1.400 ns, 157 endpoints (`make timing-850`) | run 11 (round 1, e89e048; sign-off d7dd707) |
 | Hold at 850 MHz (ECO) | clean | +8.09 ps at FF, +15.8 ps at TT, +23.3 ps at SS (sign-off of `umbrail_xbar_eco`) | run 11 |
-| Setup and hold at 850 MHz, rounds routing only their nets | 0 / clean | setup +6.6 ps at SS, +183.5 ps at TT, +272.8 ps at FF; hold +6.3 ps at FF, +16.3 ps at TT, +24.5 ps at SS (sign-off of `umbrail_xbar_eco`; its `routing` and `drc` checks failed) | run 13 (fc5d688) |
-| Clock nets with wires changed by the ECO | 0 | 0 of 8,008 (`make clock-wires`); 114 nets routed, 94 of the base's nets with other wires | run 13 (fc5d688) |
+| Setup and hold at 850 MHz, rounds routing only their nets | 0 / clean | setup +5.99 ps at SS, +183.5 ps at TT, +273.0 ps at FF; hold +6.27 ps at FF, +16.2 ps at TT, +24.4 ps at SS (sign-off of `umbrail_xbar_eco`) | run 14 (cd3b5d8) |
+| Detailed route violations, rounds routing only their nets | 0 | 0 (sign-off `routing` and `drc`); the rounds' wire check 0 after four and two sessions; run 13's revision had 28 | run 14 (cd3b5d8) |
+| Clock nets with wires changed by the ECO | 0 | 0 of 8,008 (`make clock-wires`); 97 of the base's signal nets with other wires; sign-off's `nets_rerouted` 109 within its goal of 117 | run 14 (cd3b5d8) |
 | Instances touched by the ECO rounds | at most 5% | 0.26%: sign-off's `frozen` figures count 92 added, 158 resized and 14 moved (264 of 101,571); the round's report counts each cell once, 250 (`scripts/eco_budget.py`) | run 11 |
 | Hold at SS and FF | clean | +3.71 ps at FF, +11.6 ps at TT, +19.8 ps at SS (sign-off, both modes) | run 10b (e89e048) |
 | SLVT share of cells | at most 25% (20% held in the base) | 0.8% of the final netlist's 101,571 cells (`slvt_share`); 0.9% of 101,663 after ECO round 1 | run 10b (e89e048), run 11 |
@@ -162,8 +171,9 @@ detailed pass gave run 7's count exactly). A `THREADS` on the command line used
 to override that setting, so run 9's global and detailed route ran on 8
 threads, not the 12 and 14 that the makefile named then.
 
-CI took 12 min 37 s on a clean clone of commit b157e85 with an empty HOME,
-beside run 13's sign-off of the 850 MHz revision, 13 min 7 s on one of
+CI took 14 min 57 s on a clean clone of commit cd3b5d8 with an empty HOME,
+beside run 14's sign-off of the 850 MHz revision, 12 min 37 s on one of
+b157e85 beside run 13's, 13 min 7 s on one of
 69e4a91 beside run 13's first ECO round on 8 threads, and 11 min 23 s on a clean
 clone of commit 085456b beside the first 12 minutes of run 12b's `make
 signoff`, within its 20-minute aim. Global placement is its longest step: 492 s on 8 threads in that run
@@ -185,22 +195,28 @@ Each script was seen to fail once on a bad input.
 | `scripts/port_skew.tcl` | port registers within 58 ps of the mean clock arrival | `tests/cases/port_skew_late_register.tcl` (one port register 228 ps late) |
 | `scripts/eco_budget.py` | instances touched by the ECO rounds within 5%, every report line read | `tests/cases/eco_budget/over_budget.txt` (5.02%), `truncated.txt` (a count that is not a number) |
 | `scripts/clock_wires.tcl` | no clock net's wires differ between the signed-off base and the 850 MHz revision (8,008 clock nets traced from the clock ports) | `tests/cases/clock_wires_bad.sh`: the revision's database with three clock nets drawn one track to the side, and a missing database |
+| `check_routed_wires` in `eco/common.tcl` | no violation of the router's checker, every net regular, names a net that an ECO round routed | run 13's revision (`eco_round2.odb` of fc5d688): 28 violations, those of sign-off's `routing` check (run 14) |
 | `scripts/handoff_check.tcl` | hand-off views read back: each mode's SDC alone, chain file against the netlist, LEF and model pins, model arcs | `tests/cases/handoff_bad_views.sh` on run 10b's views: shift SDC with `scan_en` at 0, chain file short of one flop, functional SDC without clock propagation |
 
 ## Open items
 
 These are the items not met or not yet measured.
 
-* The 850 MHz revision of run 13 fails sign-off's `routing` (28 corner
-  spacing violations on M2 and M3) and `drc` (6 markers of M2.S.6 and M3.S.6),
-  each between a net that the rounds routed and a held wire. The routing
-  session holds those wires as special wiring and ended with no violation, so
-  it does not judge corner spacing against them. Both checks stand in
-  `signoff/pending` (`runs/r13_eco_incremental_route.rst`).
-* Release 1.1 (the 850 MHz revision of run 13) needs that fix, then `make
-  signoff` from a clean checkout and `make release` on its commit; neither has
-  run yet.
-* The round reports count each touched cell once per round (181 over both
+* Release 1.1 (the 850 MHz revision of run 14) needs `make signoff` from a
+  clean checkout of its commit and `make release` on it; neither has run yet.
+  The base part of that chain ran in run 14 on a fresh clone of 6bc314a
+  (`make gds`, `make signoff-base`), whose base inputs equal cd3b5d8's.
+* The wire check of the rounds (`check_routed_wires` in `eco/common.tcl`)
+  runs the router's checker on the whole die after a round's first routing
+  session: 20 to 23 GB for about 2.5 minutes. The router's checker also
+  reports 368 markers on nets of the base alone, which sign-off's `routing`
+  check passes on the base; the round counts only those that name a net it
+  routed.
+* Three of the base's signal nets were released and routed again beside the
+  stale nets (run 14, 14g): at each place, a stale net's pin access met a
+  held wire in two sessions running, and the router could not mend it with
+  the held wire fixed.
+* The round reports count each touched cell once per round (180 over both
   rounds); sign-off's `frozen` figures compare the final layout with the
   base. Both lie far inside the 5% budget; `scripts/eco_budget.py` reads the
   round reports.
@@ -209,7 +225,8 @@ These are the items not met or not yet measured.
   (run 12a, `runs/r12_clean_rebuild.rst`), so the time of `make signoff`
   depends strongly on the machine. The two whole-design detailed routes of
   that run (the ECO stage's and run 11's round) took 26 min 38 s and 31 min
-  38 s on 8 threads; the rounds of run 13 route 114 nets in 7.9 minutes.
+  38 s on 8 threads; the rounds of run 14 route 117 nets in 21.6 minutes of
+  routing sessions and wire checks.
 * The base's ECO stage still routes the whole design again after its repair
   (26 min 38 s of detailed route in run 12b), as released. Its incremental
   route stops with DRT-1231 on an unchanged pin, repeated in run 13 as the
