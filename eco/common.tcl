@@ -463,7 +463,8 @@ proc check_routed_wires {names prefix report box} {
   global build_dir
   write_db $prefix.check.odb
   set handle [open $prefix.check.tcl w]
-  # The guides are not read by the checker; without them its session takes less memory.
+  # The checker reads no guides, so they are removed first; its session still took 20 to 23 GB
+  # on the whole die in run 14, and about 2 GB on a small box.
   puts $handle [join [list "read_db $prefix.check.odb" \
     "foreach net \[\[ord::get_db_block\] getNets\] { foreach guide \[\$net getGuides\] { odb::dbGuide_destroy \$guide } }" \
     "drt::check_drc [expr {[llength $box] ? "-box {$box} " : ""}]-output_file $prefix.check.all"] \n]
