@@ -212,6 +212,10 @@ These are the items not met or not yet measured.
   reports 368 markers on nets of the base alone, which sign-off's `routing`
   check passes on the base; the round counts only those that name a net it
   routed.
+* The walk over a wire's shapes and vias is written three times, in
+  `hold_net` (`eco/wires.tcl`), `net_shapes` and `wire_guides`
+  (`eco/common.tcl`); it is to become one procedure at the next rebuild of
+  the rounds, which changes their inputs.
 * Three of the base's signal nets were released and routed again beside the
   stale nets (run 14, 14g): at each place, a stale net's pin access met a
   held wire in two sessions running, and the router could not mend it with
