@@ -191,5 +191,6 @@ hold +3.71 ps at FF. The base's inputs are the same at cd3b5d8. ``make
 signoff`` of the whole chain from a clean checkout of cd3b5d8 and ``make
 release`` did not run in this run.
 
-CI on a clean clone of cd3b5d8 with an empty HOME: 4 passed, 0 failed, in
-14 min 57 s.
+CI on clean clones with an empty HOME: 4 passed, 0 failed, in 14 min 57 s
+for cd3b5d8 (beside the sign-off) and 14 min 0 s for 0689f16, which adds
+the records and a comment fix in ``eco/common.tcl``.

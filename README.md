@@ -171,8 +171,9 @@ detailed pass gave run 7's count exactly). A `THREADS` on the command line used
 to override that setting, so run 9's global and detailed route ran on 8
 threads, not the 12 and 14 that the makefile named then.
 
-CI took 14 min 57 s on a clean clone of commit cd3b5d8 with an empty HOME,
-beside run 14's sign-off of the 850 MHz revision, 12 min 37 s on one of
+CI took 14 min 0 s on a clean clone of commit 0689f16 with an empty HOME,
+beside nothing else, 14 min 57 s on one of cd3b5d8 beside run 14's sign-off
+of the 850 MHz revision, 12 min 37 s on one of
 b157e85 beside run 13's, 13 min 7 s on one of
 69e4a91 beside run 13's first ECO round on 8 threads, and 11 min 23 s on a clean
 clone of commit 085456b beside the first 12 minutes of run 12b's `make
