@@ -101,7 +101,7 @@ from the runs named in the table and are listed in `runs/runs.rst`.
 | Setup and hold at 850 MHz, rounds routing only their nets | 0 / clean | setup +5.99 ps at SS, +183.5 ps at TT, +273.0 ps at FF; hold +6.27 ps at FF, +16.2 ps at TT, +24.4 ps at SS (sign-off of `umbrail_xbar_eco`) | run 14 (cd3b5d8) |
 | Detailed route violations, rounds routing only their nets | 0 | 0 (sign-off `routing` and `drc`); the rounds' wire check 0 after four and two sessions; run 13's revision had 28 | run 14 (cd3b5d8) |
 | Clock nets with wires changed by the ECO | 0 | 0 of 8,008 (`make clock-wires`); 97 of the base's signal nets with other wires; sign-off's `nets_rerouted` 109 within its goal of 117 | run 14 (cd3b5d8) |
-| Instances touched by the ECO rounds | at most 5% | 0.26%: sign-off's `frozen` figures count 92 added, 158 resized and 14 moved (264 of 101,571); the round's report counts each cell once, 250 (`scripts/eco_budget.py`) | run 11 |
+| Instances touched by the ECO rounds | at most 5% | 0.26%: sign-off's `frozen` figures count 92 added, 158 resized and 14 moved (264 of 101,571); the round's report counts each cell once, 250 (`scripts/eco_budget.py`); run 14's two rounds: 0.19% (sign-off's `eco_touched_pct`), 180 cells in the round reports | run 11, run 14 (cd3b5d8) |
 | Hold at SS and FF | clean | +3.71 ps at FF, +11.6 ps at TT, +19.8 ps at SS (sign-off, both modes) | run 10b (e89e048) |
 | SLVT share of cells | at most 25% (20% held in the base) | 0.8% of the final netlist's 101,571 cells (`slvt_share`); 0.9% of 101,663 after ECO round 1 | run 10b (e89e048), run 11 |
 | Header latency, input pin to output pin | at most 8 cycles | 6 | bench `test=latency` (cd8bd13) |
