@@ -237,8 +237,8 @@ module umb_cpu_port
 
   // REGION SPACE
   // Counts drop when the route register shows a flit's region, so a flit needs room for two,
-  // itself and the one that may sit in the route register. A request checks both request
-  // regions because its own is known only after the window compare.
+  // itself and the one that may sit in the route register. A request flit waits only for room
+  // in its own region, so that one request VC never holds up the other.
   logic route_valid;
   logic [1:0] route_region;
   flit_t route_flit;
@@ -271,8 +271,9 @@ module umb_cpu_port
   logic prefer_rsp;
   logic grant_req;
   logic grant_rsp;
+  logic req_room;                                      // room in the head flit's region
 
-  assign req_candidate = req_head_valid && region_room[VC_FAST] && region_room[VC_SLOW];
+  assign req_candidate = req_head_valid && req_room;
   assign rsp_candidate = rsp_head_valid && region_room[VC_RSP];
   assign grant_rsp = rsp_candidate && (!req_candidate || prefer_rsp);
   assign grant_req = req_candidate && !grant_rsp;
@@ -339,6 +340,25 @@ module umb_cpu_port
     end
     if (fresh_spare) begin
       spare_route <= compare_route;
+    end
+  end
+
+  // REGION OF THE HEAD FLIT
+  // A header's region comes from its window compare, which runs in the cycle after req_in takes
+  // it and is kept from then on. In that first cycle the header waits for room in both request
+  // regions, so that the compare never reaches the grant. A data flit takes the region of its
+  // packet's header. A miss, dropped at the route register, counts as slow.
+  logic packet_fast;                                   // region of the data flits at the head
+  logic head_fast;
+
+  assign head_fast = req_is_header ? head_route.fast : packet_fast;
+  assign req_room = fresh_head ? region_room[VC_FAST] && region_room[VC_SLOW]
+                  : head_fast ? region_room[VC_FAST] : region_room[VC_SLOW];
+
+  // Read only for the data flits of a write, which req_is_header qualifies.
+  always_ff @(posedge clk) begin
+    if (grant_req && req_is_header) begin
+      packet_fast <= fresh_head ? compare_route.fast : head_route.fast;
     end
   end
 
