@@ -31,9 +31,12 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The register-file macro has only a typical view, so its arcs take 10% instead of 5%.
+# The register-file macro has only a typical view, so its arcs take 10% instead of 5%, and its
+# setup and hold checks 10% more than the Liberty gives (-cell_delay alone leaves the checks as they are).
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
 
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
