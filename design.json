@@ -67,7 +67,8 @@
       "+test=credits",
       "+test=reg_traffic",
       "+test=four_readers",
-      "+test=req_out_stall"
+      "+test=req_out_stall",
+      "+test=mixed_windows"
     ]
   },
   "spec": "doc/interface.rst",
