@@ -245,9 +245,10 @@ Each is synchronised by two flops in its own domain, and ``reg_rst_n`` also
 into ``core_clk`` for the core half of the register port. The block therefore
 acts on a reset two edges after the pin. The pass-through is reset by neither.
 
-With F the first ``core_clk`` edge that samples ``core_rst_n`` low and R the
-first that samples it high again, a core reset alone shows at the ports as
-follows.
+F is the first ``core_clk`` edge that samples ``core_rst_n`` low and R the
+first that samples it high again. Any pulse of ``core_rst_n`` that at least
+one ``core_clk`` edge samples low is a full core reset. A core reset alone
+shows at the ports as follows.
 
 ================================================== =========== ================
 Ports                                              Low from    Low through
@@ -258,15 +259,17 @@ Valid outputs of the core ports, ``L_in_credit``   F+4         R+2
                                                                R+8 at the latest
 ================================================== =========== ================
 
-A transfer at F+2 or earlier happens before the reset and is lost with it,
-and the first transfer after it can happen at R+4. Windows and STATUS return
-to zero, so traffic misses until software writes the windows again. The
-register port keeps running. An access that arrives during the core reset
-completes after it.
+A transfer at F+2 or earlier happens before the reset and is lost with it.
+Both readies are high for the edge R+4, so the first transfer after the reset
+can happen then. Windows and STATUS return to zero, so traffic misses until
+software writes the windows again. The register port keeps running. An access
+that arrives during the core reset completes after it.
 
-A register reset alone drops ``reg_ack`` and abandons an access in flight. The
-host must hold ``reg_req`` low while ``reg_rst_n`` is low. Core traffic,
-windows, STATUS and the credits are not affected.
+A register reset alone abandons an access in flight. Its ``reg_ack`` can still
+rise at the first two ``reg_clk`` edges that sample ``reg_rst_n`` low, is low
+after the third, and does not rise for that access after the reset. The host
+must hold ``reg_req`` low while ``reg_rst_n`` is low. Core traffic, windows,
+STATUS and the credits are not affected.
 
 Link credit start-up
 --------------------
@@ -280,9 +283,11 @@ its counter state on a live level.
 * Once its own reset has ended and it samples ``L_in_live`` high, our
   receiver returns its allotment on ``L_in_credit``, one pulse per VC per
   cycle, 48 credits on VC 0 and 40 on each of VC 1 and VC 2. It starts no
-  later than 8 cycles after both conditions hold.
-* The partner must return its allotment on ``L_out_credit`` the same way, and
-  must not pulse a credit bit while ``L_out_live`` is low.
+  later than 8 cycles after the later of R (see Resets) and the first edge
+  that samples ``L_in_live`` high.
+* The partner must return its allotment on ``L_out_credit`` in the same way,
+  at most 48, 40 and 40 credits, and must not pulse a credit bit while
+  ``L_out_live`` is low.
 * ``L_in_live`` may fall only while ``core_rst_n`` is low and must be low
   before ``core_rst_n`` is released. The link partners and the CPU link
   controllers are reset together with the core.

@@ -222,6 +222,9 @@ where valid and ready are both high.
   have left the buffer's macros for the ``rsp_out`` queue (three flits and
   one macro read in flight), so the reads taken and not yet finished at
   ``rsp_out`` can hold up to 36 slots.
+* A request flit waits only for room in its own VC's region of the input
+  buffer, so ``req_in`` keeps taking a packet of one request VC while the
+  other request VC's region is full.
 
 Link channels
 ~~~~~~~~~~~~~
@@ -263,11 +266,12 @@ side shows its counter state as a live level.
   ``L_in_live`` high, then returns its allotment (48, 40, 40) as pulses on
   ``L_in_credit``, one per VC per cycle. All three VCs start in the same cycle,
   so VC 1 and VC 2 finish after 40 cycles and VC 0 after 48.
-* The allotment starts no later than 8 cycles after both conditions hold.
+* The allotment starts no later than 8 cycles after the later of R (see
+  Resets) and the first edge that samples ``L_in_live`` high.
   ``L_in_credit`` is zero before it.
 * The partner must return its allotment on ``L_out_credit`` in the same way,
-  and must not pulse a bit of ``L_out_credit`` at an edge at which
-  ``L_out_live`` is low.
+  at most 48, 40 and 40 credits, and must not pulse a bit of ``L_out_credit``
+  at an edge at which ``L_out_live`` is low.
 * The partner's ``L_in_live`` may fall only while ``core_rst_n`` is also low,
   and it must be low before ``core_rst_n`` is released. The link partners and
   CPU link controllers are reset together with the core. A partner that
@@ -279,8 +283,8 @@ side shows its counter state as a live level.
 
 A link is therefore safe whichever side leaves reset first. When both live
 levels are high and both allotments have been returned, the partner holds 48,
-40 and 40 credits for our input, and our transmitter holds whatever the
-partner's receiver returned.
+40 and 40 credits for our input, and our transmitter holds what the partner's
+receiver returned.
 
 Routing
 -------
@@ -401,7 +405,9 @@ specified.
 
 While both domains are out of reset, ``reg_ack`` rises within 10 ``reg_clk``
 cycles of ``reg_req`` rising, and falls within 10 cycles of ``reg_req``
-falling. Accesses to all addresses are acknowledged.
+falling. If ``reg_req`` rose before a reset had ended, the 10 cycles count
+from R (see Resets), or from the first ``reg_clk`` edge that samples
+``reg_rst_n`` high. Accesses to all addresses are acknowledged.
 
 Register map
 ~~~~~~~~~~~~
@@ -457,7 +463,9 @@ Link requests on two VCs          Order is free. The partner must keep every
                                   request to one address on one VC.
 ``req_in`` and ``rsp_in`` of one  They share the input buffer's one write
 CPU port                          port. Round robin when both have a flit,
-                                  and the order between them is free.
+                                  and the order between them is free. A
+                                  flit whose VC region is full waits without
+                                  holding up the other channel.
 Output arbitration                Round robin among the inputs at each
                                   output, and among the three VCs at each
                                   input. A request packet holds its output VC
@@ -480,16 +488,25 @@ Throughput
 ----------
 
 * Each output carries one flit per cycle when inputs supply it and the
-  receiver keeps up (ready high, or credits returned within 40 cycles). This
-  holds when the input VCs have backed up into the buffer SRAM, because each
-  VC reads ahead into a two-entry head queue.
+  receiver keeps up (ready high at every edge from the header to the last
+  flit, or each credit pulse returned within 36 cycles of the edge that took
+  its flit, with an allotment of 40 or more). This holds when the input VCs
+  have backed up into the buffer SRAM, because each VC reads ahead into a
+  two-entry head queue.
 * A packet that arrives with gaps counts as supplied once its last flit was
   taken at the input at least 8 cycles (the latency limit) before its header
   leaves. From that header to the last flit the output then carries one flit
-  per cycle. A packet whose last flits are still arriving when its header
+  per cycle. An input sends one flit per cycle in all, round robin among its
+  VCs, and an output takes one, round robin among the inputs. A CPU output
+  also carries the response flits for its ``rsp_out``, and a link output the
+  flits of its other VCs. While the packet's input has a flit of another VC
+  to send, or its output such a flit to take, the packet may leave with
+  gaps. A packet whose last flits are still arriving when its header
   leaves may leave with gaps.
 * A ``req_out`` refused by its CPU does not hold up that CPU's responses on
   ``rsp_out``.
+* A CPU that refuses ``rsp_out`` holds up no other port's traffic, because
+  its reads' line slots are reserved when they are taken.
 * Each CPU port sustains one 64-byte read every 4 cycles with 16 STT entries,
   when each read's round trip is at most 64 cycles. The round trip runs from
   the edge that takes the header at ``req_in`` to the edge that takes the last
@@ -559,7 +576,8 @@ Resets
 Core reset and register reset are independent. Each pin is synchronised in
 its own domain, so the block acts on it two edges late. In the rules below F
 is the first ``core_clk`` edge that samples ``core_rst_n`` low and R the first
-that samples it high again.
+that samples it high again. Any pulse of ``core_rst_n`` that at least one
+``core_clk`` edge samples low is a full core reset.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -571,10 +589,11 @@ Core reset alone
 * Traffic in flight is lost. A transfer at edge F+2 or earlier happens before
   the reset and is lost with it.
 * ``cpuN_req_in_ready`` and ``cpuN_rsp_in_ready`` are low at every edge from
-  F+3 through R+3, which covers the reset and the first cycle after it. The
-  first transfer can happen at R+4. Inside the block a ready is not high at
-  an edge at which the logic behind it samples its reset, so no port accepts
-  a transfer while that logic is in reset.
+  F+3 through R+3, which covers the reset and the first cycle after it. Both
+  readies are high for the edge R+4, so the first transfer can happen then.
+  Inside the block a ready is not high at an edge at which the logic behind
+  it samples its reset, so no port accepts a transfer while that logic is in
+  reset.
 * All valid outputs of the core ports, the ``L_in_credit`` bits and both
   ``L_out_live`` outputs are low at each edge from F+4 through R+2.
   ``L_out_live`` is high again from R+8 at the latest.
@@ -600,9 +619,11 @@ described above.
 Register reset alone
 ~~~~~~~~~~~~~~~~~~~~
 
-* The handshake returns to idle and ``reg_ack`` is low. An access in flight
-  is abandoned, and its ``reg_ack`` may not rise. A write that the core side
-  had already taken stands.
+* The handshake returns to idle. An access in flight is abandoned. Its
+  ``reg_ack`` can still rise at the first two ``reg_clk`` edges that sample
+  ``reg_rst_n`` low, is low after the third, and does not rise for that
+  access after the reset. A write that the core side had already taken
+  stands.
 * The host must hold ``reg_req`` low while ``reg_rst_n`` is low, and must
   hold ``reg_rst_n`` low across at least four rising edges of ``reg_clk``.
   After a shorter pulse the outcome of an abandoned access is not specified.
@@ -614,7 +635,8 @@ Register reset alone
   the core side may take the write as the core reset ends, and either outcome
   is correct.
 * Whether any other abandoned write that the core side had not taken is
-  performed is not specified.
+  performed is not specified, but either way, it is settled before
+  ``reg_rst_n`` rises.
 * Core traffic, windows, STATUS and the credits are not affected.
 
 Pass-through
