@@ -1,5 +1,5 @@
 # 850 MHz revision: a timing ECO on the base's routed database, in rounds
-.PHONY: eco-round1 eco-round2 eco-budget eco-gds eco-signoff eco-handoff timing-850 clock-wires
+.PHONY: eco-round1 eco-round2 eco-budget eco-gds eco-signoff eco-handoff timing-850 clock-wires frozen-supply
 
 ECO_DESIGN := umbrail_xbar_eco
 ECO_DIR ?= build/$(ECO_DESIGN)
@@ -81,8 +81,9 @@ eco-signoff: $(ECO_DIR)/6_final.gds
 	python3 scripts/eco_budget.py $(ECO_REPORTS) || failed=$$((failed + 1)); \
 	python3 scripts/slvt_share.py $(ECO_DIR)/6_final.v $(FINAL_SLVT_LIMIT) || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory clock-wires || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory frozen-supply || failed=$$((failed + 1)); \
 	$(SIGNOFF) run signoff/$(ECO_DESIGN).toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
-	echo "eco-signoff: $$failed of 4 failed"; \
+	echo "eco-signoff: $$failed of 5 failed"; \
 	test $$failed -eq 0
 
 # HAND-OFF VIEWS
@@ -114,3 +115,14 @@ clock-wires:
 	@mkdir -p $(ECO_DIR)/logs
 	WIRES_START=$(CLOCK_WIRES_START) WIRES_END=$(CLOCK_WIRES_END) \
 	  $(OPENROAD) -exit -no_init -log $(ECO_DIR)/logs/clock_wires.log scripts/clock_wires.tcl
+
+# FROZEN SUPPLY
+# Macros and the supply nets' special wiring that differ between the signed-off base and the
+# revision; fails on any difference.
+FROZEN_SUPPLY_START ?= $(ECO_BASE_DIR)/6_final.odb
+FROZEN_SUPPLY_END ?= $(ECO_DIR)/6_final.odb
+
+frozen-supply:
+	@mkdir -p $(ECO_DIR)/logs
+	FROZEN_START=$(FROZEN_SUPPLY_START) FROZEN_END=$(FROZEN_SUPPLY_END) \
+	  $(OPENROAD) -exit -no_init -log $(ECO_DIR)/logs/frozen_supply.log scripts/frozen_supply.tcl

@@ -13,6 +13,7 @@ gds = "build/umbrail_xbar_eco/6_final.gds"
 [frozen]
 start = "build/umbrail_xbar/6_final.odb"
 keep = ["logic", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M8", "M9"]           # the power mesh only
 reason = "850 MHz timing repair on the routed 820 MHz layout by sizing, threshold swaps and buffers"
 
 [[mode]]

@@ -158,8 +158,9 @@ project's sign-off; only its `SIGNOFF PASS` verdict signs the design off.
 | `make picture` | the routed layout picture in `runs/` |
 | `make handoff`, `make eco-handoff` | the hand-off views of the routed base in `build/umbrail_xbar/handoff/` and of the 850 MHz revision in `build/umbrail_xbar_eco/handoff/`: GDS, LEF, netlist, an SDC for each mode, the scan chain file, SPEF and a timing model at each corner, read back at the end (`doc/integration.rst`) |
 | `make timing-850` | times a routed database at 1176.5 ps, a report for the 850 MHz revision |
-| `make eco-round1`, `eco-round2`, `eco-budget`, `eco-gds`, `eco-signoff` | the 850 MHz revision `umbrail_xbar_eco`: its two repair rounds (the first on the base's routed database, the second on the first's extracted wires), the 5% instance budget, its GDS and its sign-off (`signoff/umbrail_xbar_eco.toml`) with the budget, SLVT and clock wire checks |
+| `make eco-round1`, `eco-round2`, `eco-budget`, `eco-gds`, `eco-signoff` | the 850 MHz revision `umbrail_xbar_eco`: its two repair rounds (the first on the base's routed database, the second on the first's extracted wires), the 5% instance budget, its GDS and its sign-off (`signoff/umbrail_xbar_eco.toml`) with the budget, SLVT, clock wire and frozen supply checks |
 | `make clock-wires` | the clock nets whose wires differ between the base and the 850 MHz revision (`CLOCK_WIRES_START`, `CLOCK_WIRES_END`); fails above zero |
+| `make frozen-supply` | the macros and VDD/VSS special shapes that differ between the base and the 850 MHz revision (`FROZEN_SUPPLY_START`, `FROZEN_SUPPLY_END`); fails on any |
 | `make release` | both revisions' whole `signoff` runs with `--release` (an open item fails), side by side, into `build/signoff/release/` |
 
 The test command is `make test` (`.ci/run` calls it). Each stage of the flow is
@@ -196,6 +197,7 @@ Each script was seen to fail once on a bad input.
 | `scripts/port_skew.tcl` | port registers within 58 ps of the mean clock arrival | `tests/cases/port_skew_late_register.tcl` (one port register 228 ps late) |
 | `scripts/eco_budget.py` | instances touched by the ECO rounds within 5%, every report line read | `tests/cases/eco_budget/over_budget.txt` (5.02%), `truncated.txt` (a count that is not a number) |
 | `scripts/clock_wires.tcl` | no clock net's wires differ between the signed-off base and the 850 MHz revision (8,008 clock nets traced from the clock ports) | `tests/cases/clock_wires_bad.sh`: the revision's database with three clock nets drawn one track to the side, and a missing database |
+| `scripts/frozen_supply.tcl` | the block macros (master, origin, orientation, placement status) and every special box and via of VDD and VSS, on all layers, equal between the signed-off base and the 850 MHz revision | `tests/cases/frozen_supply_bad.sh` on the base's floorplan database (20 macros, 55,012 VDD and 54,948 VSS shapes): one macro moved by one site, one macro mirrored, one M8 VDD strap 1 um shorter, a database cut short, and a missing database |
 | `check_routed_wires` in `eco/common.tcl` | no violation of the router's checker, every net regular, names a net that an ECO round routed | run 13's revision (`eco_round2.odb` of fc5d688): 28 violations, those of sign-off's `routing` check (run 14) |
 | `scripts/handoff_check.tcl` | hand-off views read back: each mode's SDC alone, chain file against the netlist, LEF and model pins, model arcs | `tests/cases/handoff_bad_views.sh` on run 10b's views: shift SDC with `scan_en` at 0, chain file short of one flop, functional SDC without clock propagation |
 
