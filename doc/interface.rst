@@ -689,6 +689,10 @@ Run                 What it checks
                     flow, err on a middle flit bypassed and buffered, and
                     ``req_in`` and ``rsp_in`` of each CPU port offered in
                     every cycle, ``rsp_in`` taking at least every second flit
+``mixed_windows``   CPU1 writing to CPU0 through a fast and a slow window
+                    while the I/O port writes to CPU0, back to back with
+                    every receiver ready, 3,000 writes delivered whole and
+                    no 2,000-cycle stall
 =================== ==========================================================
 
 Only the runs named above print these figures, so that the smallest and

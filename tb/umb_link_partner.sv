@@ -325,7 +325,11 @@ module umb_link_partner
           received[v]++;
           if (received[v] > given[v])
             fail($sformatf("port %0d sent flit %0d on VC %0d with only %0d credits given", PORT, received[v], v, given[v]));
-          push_return(v, cycle + link_credit_delay[LINK]);
+          // A spread is drawn only when set, so that the other runs keep their random sequences.
+          if (link_credit_spread[LINK] > 0)
+            push_return(v, cycle + link_credit_delay[LINK] + $urandom_range(link_credit_spread[LINK]));
+          else
+            push_return(v, cycle + link_credit_delay[LINK]);
           if (v == 0) begin
             if (link_response(PORT, out_tag, out_flit, out_err, cycle))
               id_busy[out_tag[4:0]] = 1'b0;

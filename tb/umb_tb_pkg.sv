@@ -48,6 +48,7 @@ package umb_tb_pkg;
   int link_allotment[2][VCS];               // our receivers' allotment for the block's outputs
   bit link_credit_hold[2][VCS];             // keep freed credits instead of returning them
   int link_credit_delay[2];
+  int link_credit_spread[2];                // up to this many edges more, drawn for each flit
 
   // Error plan of the next reads at a home: -1 none, k the flit with err, ERROR_ALL every flit.
   localparam int ERROR_ALL = 99;

@@ -670,6 +670,7 @@ module umbrail_xbar_tb;
     end
     for (int l = 0; l < 2; l++) begin
       link_credit_delay[l] = 0;
+      link_credit_spread[l] = 0;
       for (int v = 0; v < VCS; v++) begin
         link_allotment[l][v] = 16;
         link_credit_hold[l][v] = 1'b0;
@@ -2002,6 +2003,133 @@ module umbrail_xbar_tb;
     home_delay[PORT_IO] = 2;
   endtask
 
+  // FAST AND SLOW WINDOWS TO ONE CPU
+  // CPU1 reaches CPU0 through a fast and a slow window, so its writes take VC 1 and VC 2 at random,
+  // and the I/O port writes to CPU0 on both VCs. Both VCs share CPU0's req_out lock, so the data
+  // flits of a write that holds it must still enter CPU1's input while the other VC backs up there.
+  localparam int MIXED_WRITES = 3000;
+  localparam logic [27:0] MIXED_FAST_PAGE = 28'h00100;
+  localparam logic [27:0] MIXED_SLOW_PAGE = 28'h00110;
+
+  task automatic test_mixed_windows();
+    int first;
+    int start;
+    int writes[PORTS][VCS];
+    power_up();
+
+    // Windows and traffic
+    set_window(1, 0, MIXED_FAST_PAGE, MIXED_FAST_PAGE + 28'hF, 0, 1'b1);
+    set_window(1, 1, MIXED_SLOW_PAGE, MIXED_SLOW_PAGE + 28'hF, 0, 1'b0);
+    set_window(PORT_IO, 0, MIXED_FAST_PAGE, MIXED_FAST_PAGE + 28'hF, 0, 1'b1);
+    clear_traffic();
+    add_traffic(1, MIXED_FAST_PAGE, 16, 1, 0, LENGTH_ANY);
+    add_traffic(1, MIXED_SLOW_PAGE, 16, 1, 0, LENGTH_ANY);
+    add_traffic(PORT_IO, MIXED_FAST_PAGE, 16, 3, 0, LENGTH_ANY);
+    for (int l = 0; l < 2; l++)
+      link_credit_spread[l] = 2;            // each credit back 1 to 3 edges after its flit
+
+    // Writes back to back under the stall watch
+    first = transaction_count;
+    start = cycle;
+    last_move_edge = cycle;
+    stall_watch_on = 1'b1;
+    start_traffic();
+    while (transaction_count < first + MIXED_WRITES)
+      @(posedge core_clk);
+    stop_traffic();
+    wait_idle();
+    stall_watch_on = 1'b0;
+    check_status();
+    check_credits_at_rest();
+
+    // Every write hit, and CPU1 used both VCs
+    for (int t = first; t < transaction_count; t++)
+      writes[source_of[t]][routes[t][0].vc]++;
+    $display("mixed windows: %0d writes in %0d cycles, CPU1 %0d on VC 1 and %0d on VC 2, I/O port %0d and %0d",
+             transaction_count - first, cycle - start, writes[1][1], writes[1][2], writes[PORT_IO][1],
+             writes[PORT_IO][2]);
+    if (write_misses[1] != 0 || write_misses[PORT_IO] != 0)
+      fail($sformatf("%0d writes of CPU1 and %0d of the I/O port missed their windows", write_misses[1],
+                     write_misses[PORT_IO]));
+    if (writes[1][1] == 0 || writes[1][2] == 0)
+      fail("CPU1 did not write to CPU0 on both request VCs");
+  endtask
+
+  // STALL WATCH
+  // While it is on, a run fails once no flit has moved at any port for STALL_LIMIT edges with a
+  // request open. The message names the inputs that refuse a flit and the outputs that stopped
+  // inside a packet.
+  localparam int STALL_LIMIT = 2000;
+
+  bit stall_watch_on;
+  int last_move_edge;
+  logic [CPU_PORTS-1:0] req_out_take;
+  logic [CPU_PORTS-1:0] rsp_out_take;
+
+  assign req_out_take = req_out_offer & req_out_accept;
+  assign rsp_out_take = {cpu3_rsp_out_valid & cpu3_rsp_out_ready, cpu2_rsp_out_valid & cpu2_rsp_out_ready,
+                         cpu1_rsp_out_valid & cpu1_rsp_out_ready, cpu0_rsp_out_valid & cpu0_rsp_out_ready};
+
+  function automatic string port_name(input int port);
+    if (port < CPU_PORTS)
+      return $sformatf("CPU%0d", port);
+    return port == PORT_IO ? "I/O port" : "uplink";
+  endfunction
+
+  function automatic string output_name(input int port);
+    if (port < CPU_PORTS)
+      return $sformatf("CPU%0d req_out", port);
+    return port == PORT_IO ? "io_out" : "up_out";
+  endfunction
+
+  function automatic string link_waits(input int port, input bit busy[VCS], input int credits[VCS]);
+    string text;
+    text = "";
+    for (int v = 1; v < VCS; v++)
+      if (busy[v] && credits[v] == 0)
+        text = {text, $sformatf("; %s waits for credit on VC %0d", port_name(port), v)};
+    return text;
+  endfunction
+
+  function automatic string stall_report();
+    string text;
+    int waiting;
+    text = $sformatf("no flit moved since edge %0d with %0d requests open", last_move_edge, open_count);
+    for (int p = 0; p < CPU_PORTS; p++)
+      if (req_in_offer[p] && !req_in_take[p])
+        text = {text, "; ", port_name(p), " req_in does not take the flit it is offered"};
+    text = {text, link_waits(PORT_IO, u_io_partner.slot_busy, u_io_partner.credits)};
+    text = {text, link_waits(PORT_UP, u_up_partner.slot_busy, u_up_partner.credits)};
+
+    // Outputs stopped inside a write, then the rest in a count
+    waiting = 0;
+    for (int t = 0; t < transaction_count; t++) begin
+      if (closed[t])
+        continue;
+      if (arrived[t] && !is_read(t)) begin
+        string vc;
+        vc = route_count[t] == 1 ? $sformatf(" on VC %0d", routes[t][0].vc) : "";
+        text = {text, $sformatf("; %s stopped inside write %s%s after %0d of %0d data flits (%0d taken at %s)",
+                                output_name(home_of[t]), describe(t), vc, home_flits[t], flits_of[t], source_flits[t],
+                                port_name(source_of[t]))};
+      end else begin
+        waiting++;
+      end
+    end
+    return {text, $sformatf("; %0d other requests wait", waiting)};
+  endfunction
+
+  always @(posedge core_clk)
+    if (stall_watch_on) begin
+      if (req_in_take != 0 || rsp_in_take != 0 || req_out_take != 0 || rsp_out_take != 0
+          || io_in_valid || up_in_valid || io_out_valid || up_out_valid) begin
+        last_move_edge = cycle;
+      end else if ((open_count > 0 || sources_busy()) && cycle - last_move_edge >= STALL_LIMIT) begin
+        fail(stall_report());
+        last_move_edge = cycle;
+      end
+    end
+
   // WATCHDOG
   int watchdog_cycles = 60000;
 
@@ -2037,7 +2165,7 @@ module umbrail_xbar_tb;
     $display("run %s, core period %0.4f ns", test_name, period_ns);
     run_chosen = 1'b1;
     if (!(test_name inside {"directed", "workload", "permutation", "latency", "core_reset", "reg_reset", "misses",
-                            "credits", "reg_traffic", "four_readers", "req_out_stall"}))
+                            "credits", "reg_traffic", "four_readers", "req_out_stall", "mixed_windows"}))
       fail($sformatf("unknown test %s", test_name));
   end
 
@@ -2061,5 +2189,6 @@ module umbrail_xbar_tb;
   `RUN(reg_traffic)
   `RUN(four_readers)
   `RUN(req_out_stall)
+  `RUN(mixed_windows)
 
 endmodule
