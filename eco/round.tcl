@@ -1,6 +1,10 @@
 set reports $build_dir/reports
 file mkdir $reports
-set stage eco_round$round
+# The base's closing round names its own stage.
+if {![info exists round_stage]} {
+  set round_stage eco_round$round
+}
+set stage $round_stage
 
 # STARTING POINT
 eco_load $eco_start.odb $eco_start.spef

@@ -1,4 +1,4 @@
-.PHONY: cts grt route eco finish gds port_skew
+.PHONY: cts grt route eco round finish gds port_skew
 
 # This file is read before flow.mk, and the targets below name its build folder.
 BUILD_DIR ?= build/$(DESIGN)
@@ -13,6 +13,7 @@ cts: $(BUILD_DIR)/4_cts.odb
 grt: $(BUILD_DIR)/5_1_grt.odb
 route: $(BUILD_DIR)/5_route.odb
 eco: $(BUILD_DIR)/5_2_eco.odb
+round: $(BUILD_DIR)/5_3_round.odb
 finish: $(BUILD_DIR)/6_final.gds
 gds: $(BUILD_DIR)/6_final.gds
 
@@ -29,7 +30,10 @@ SETTINGS_5_route_rc = $(OPENROAD) -version
 SIGNATURE_5_2_eco = $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.spef $(FLOW_SCRIPTS) flow/lib/repair_vt.tcl flow/lib/eco.tcl \
   flow/lib/eco_route.tcl flow/lib/scan_enable.tcl
 SETTINGS_5_2_eco = $(SETTINGS_5_route)
-SIGNATURE_6_final = $(BUILD_DIR)/5_2_eco.odb $(BUILD_DIR)/5_2_eco.spef $(FLOW_SCRIPTS) flow/lib/repair_vt.tcl flow/lib/finish.tcl \
+SIGNATURE_5_3_round = $(BUILD_DIR)/5_2_eco.odb $(BUILD_DIR)/5_2_eco.spef $(FLOW_SCRIPTS) flow/lib/repair_vt.tcl eco/common.tcl \
+  eco/round.tcl eco/wires.tcl eco/route_nets.tcl flow/lib/eco_route.tcl flow/lib/round.tcl
+SETTINGS_5_3_round = $(SETTINGS_5_route)
+SIGNATURE_6_final = $(BUILD_DIR)/5_3_round.odb $(BUILD_DIR)/5_3_round.spef $(FLOW_SCRIPTS) flow/lib/repair_vt.tcl flow/lib/finish.tcl \
   $(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 SETTINGS_6_final = $(OPENROAD) -version && klayout -v
 
@@ -38,7 +42,8 @@ $(BUILD_DIR)/5_1_grt.sig: $(BUILD_DIR)/4_cts.odb
 $(BUILD_DIR)/5_route.sig: $(BUILD_DIR)/5_1_grt.odb
 $(BUILD_DIR)/5_route_rc.sig: $(BUILD_DIR)/5_route.odb
 $(BUILD_DIR)/5_2_eco.sig: $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.spef
-$(BUILD_DIR)/6_final.sig: $(BUILD_DIR)/5_2_eco.odb
+$(BUILD_DIR)/5_3_round.sig: $(BUILD_DIR)/5_2_eco.odb
+$(BUILD_DIR)/6_final.sig: $(BUILD_DIR)/5_3_round.odb
 
 # STAGES
 # Stages after the tree read the SDC with the tree built, so that clocks are propagated
@@ -65,8 +70,15 @@ $(BUILD_DIR)/5_2_eco.odb: private override THREADS = $(ROUTE_THREADS)
 $(BUILD_DIR)/5_2_eco.odb: $(BUILD_DIR)/5_2_eco.sig
 	$(call openroad_stage,5_2_eco,'set ::clock_tree_built 1' 'source flow/lib/repair_vt.tcl' 'load_stage 5_route' 'source flow/lib/eco.tcl')
 
+# The closing round repairs what the whole-design reroute left, on its extracted wires, and
+# routes only the nets that it changed, as the 850 MHz rounds do (flow/lib/round.tcl).
+$(BUILD_DIR)/5_3_round.odb: private override THREADS = $(ROUTE_THREADS)
+$(BUILD_DIR)/5_3_round.odb: $(BUILD_DIR)/5_3_round.sig
+	$(call openroad_stage,5_3_round,'set ::clock_tree_built 1' 'source flow/lib/repair_vt.tcl' 'source eco/common.tcl' \
+	  'set eco_start $(BUILD_DIR)/5_2_eco' 'source flow/lib/round.tcl')
+
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.sig
-	$(call openroad_stage,6_final,'set ::clock_tree_built 1' 'source flow/lib/repair_vt.tcl' 'load_stage 5_2_eco' 'source flow/lib/finish.tcl')
+	$(call openroad_stage,6_final,'set ::clock_tree_built 1' 'source flow/lib/repair_vt.tcl' 'load_stage 5_3_round' 'source flow/lib/finish.tcl')
 
 # PORT REGISTER SKEW
 # Timed on the extracted parasitics that the finish stage wrote, read once for each corner.

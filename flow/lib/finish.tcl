@@ -8,7 +8,7 @@ set top [[ord::get_db_block] getName]
 # same footprint and pins, so the route and its parasitics stand. On run 10b one scan chain
 # link of 120 um, driven by an SDFHx1, read 352 ps at its far end, and 309 ps after the swap.
 if {![info exists finish_spef]} {
-  set finish_spef $build_dir/5_2_eco.spef
+  set finish_spef $build_dir/5_3_round.spef
 }
 dict for {corner tag} $corners {
   read_spef -corner $corner $finish_spef
