@@ -13,17 +13,5 @@ set eco_setup_margin 10
 set eco_hold_margin 6
 set eco_slew_margin 10
 
-# FRESH GUIDES
-# The base ends on a closing round, and the guides it keeps are those of the ECO stage's
-# reroute. On some nets, such as the allocator's held_reg outputs, the repair could not build
-# a tree from them and stopped (RSZ-0074). Round 1 therefore starts from a copy of the base
-# whose guides come from a global route of its own (eco/guides.tcl), with the base's parasitics.
-set guided $build_dir/eco_round1_start
-set ::env(GUIDES_START) $eco_start
-set ::env(GUIDES_END) $guided
-exec openroad -exit -no_init -threads [ord::thread_count] -log $build_dir/logs/eco_round1_guides.log eco/guides.tcl >@ stdout 2>@ stderr
-file delete $guided.spef
-file link -symbolic $guided.spef [file normalize $eco_start.spef]
-set eco_start $guided
-
+source eco/repair_guard.tcl
 source eco/round.tcl

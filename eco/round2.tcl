@@ -8,4 +8,5 @@ set eco_setup_margin 6
 set eco_hold_margin 4
 set eco_slew_margin 10
 
+source eco/repair_guard.tcl
 source eco/round.tcl
