@@ -10,32 +10,34 @@ behaviour is defined in ``doc/interface.rst``.
 
 The block comes in two revisions with the same netlist logic, pins, macros,
 power grid and clock tree. The base revision ``umbrail_xbar`` runs
-``core_clk`` at 820 MHz and is run 10b's routed database (commit e89e048,
-``runs/r10_eco_full_route.rst``), which passed ``signoff`` whole. The 850 MHz
-revision ``umbrail_xbar_eco`` is a timing ECO on that database. In release
-1.0 it was one round (``runs/r11_eco_round1.rst``): 92 cells added and 158
-resized, 250 of 101,591 instances, after which the whole design was routed
-again. Both revisions of release 1.0 passed ``signoff``; see Open items. The
-figures below name the revision that they were measured on.
+``core_clk`` at 820 MHz and is run 15's routed database (commit 873591a,
+``runs/r15_admission_derate_rebuild.rst``), which passed ``signoff`` whole.
+The 850 MHz revision ``umbrail_xbar_eco`` is a timing ECO on that database,
+in two rounds that route only the nets whose pins changed or moved and hold
+every other wire, the clock tree's included, as the base signed it off. The
+figures below name the run that they were measured on.
+
+Every setup and hold figure here rests on the register-file macro's
+typical-only Liberty view, derated 10% on its delays and on its setup and
+hold checks, and is an estimate at the macro pins.
 
 Changes since release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The base revision is unchanged. The 850 MHz revision is now built by two
-rounds that route only the nets whose pins changed or moved, with every other
-wire held as the base signed it off, and that check their new wires against
-the held ones with the router's own checker (run 14,
-``runs/r14_wire_check.rst``; run 13, ``runs/r13_eco_incremental_route.rst``):
+Release 1.0 is commit 56d172a. Both revisions have been built again since,
+from a changed RTL and changed constraints, and every view must be taken
+again:
 
-* 12 cells added and 168 resized, 125 of them threshold voltage swaps in
-  place (180 of 101,591 instances).
-* 114 stale nets routed, and 3 of the base's signal nets released beside
-  them where a stale net's pins left the router no other way. Every other
-  wire, the 8,008 clock nets' included, is the base's, so the tree's wires
-  are those of the signed-off base.
-* The revision's netlist, SPEF and timing views differ from release 1.0's and
-  must be taken again with ``make eco-handoff``.
-* The block is not yet released in this state (see Open items).
+* A CPU port's request flit now waits only for room in its own VC's region
+  of the input buffer (Umbrail-XBAR interface, CPU channels). With release
+  1.0, a CPU port that writes to one CPU through a fast and a slow window
+  can hang the block until a core reset.
+* The register-file macro's setup and hold checks carry the 10% derate of
+  its delays (55 ps for the Liberty's 50 ps), in both modes' SDCs.
+* The layout is new: run 15 placed and routed the block from synthesis, and
+  the base's flow ends with a closing round after its ECO stage.
+* The 850 MHz revision has not yet been built on the new base (see Open
+  items), so only the base's views of run 15 exist.
 
 Views
 -----
@@ -76,13 +78,11 @@ File                             Contents
 ``umbrail_xbar_FF.spef``         Parasitics of the routed block for the fast corner
 ================================ ===========================================================
 
-On run 10b's database the target wrote a GDS of 161.2 MB, a LEF of 0.56 MB,
-a netlist of 15.7 MB, models of 2.8 MB and two SPEF files of 194.9 MB, in
-14 minutes; on round 1's database the same files within 0.3 MB of those, in
-16 minutes. Each session's log reports one thread. With the shift SDC and the
-chain file added, the target took 13 minutes on run 10b's database and 15 on
-round 1's, each session on four threads, and all four read-back sessions
-passed.
+On run 15's base the target wrote a GDS of 161.2 MB, a LEF of 0.56 MB, a
+netlist of 15.7 MB, models of 2.8 MB and two SPEF files of 195.4 MB in 16
+minutes, each session on four threads, and both read-back sessions passed.
+``make eco-handoff`` has not run on run 15, because its revision has not
+been built.
 
 Outline and pins
 ----------------
@@ -183,17 +183,16 @@ arcs. The mean arrival at the registers was measured in the same run with the
 SDC's driving cell on the clock pin and its derates, which the model arcs
 leave out, so it can lie above the longest tree path.
 
-The table gives run 10b's views, and round 1's in brackets where they
-differ.
+The table gives the base's views of run 15.
 
 ============ ====== ================== ================== ====================
 Clock        Corner Tree path, min     Tree path, max     Mean arrival at the
                     (rise)             (rise)             registers
 ============ ====== ================== ================== ====================
-``core_clk`` SS     320.9 ps (320.1)   429.9 ps (427.9)   413.8 ps (413.5)
-``core_clk`` FF     205.3 ps (204.8)   284.0 ps (282.2)   250.3 ps (250.1)
-``reg_clk``  SS     80.7 ps            88.4 ps (88.5)     100.2 ps
-``reg_clk``  FF     49.7 ps            56.0 ps            59.8 ps
+``core_clk`` SS     300.9 ps           408.2 ps           382.3 ps
+``core_clk`` FF     199.8 ps           267.0 ps           236.7 ps
+``reg_clk``  SS     80.7 ps            88.7 ps            103.1 ps
+``reg_clk``  FF     49.9 ps            56.3 ps            61.1 ps
 ============ ====== ================== ================== ====================
 
 Port budgets
@@ -203,12 +202,10 @@ A budget is the input or output delay that the block leaves to the chip, as a
 share of the period of the clock that times the port. The block's own part
 counts from the mean clock arrival at its registers. The hand-off SDC names
 that point as a reference pin, the clock pin of the register nearest the mean
-at both corners. In run 10b these are
-``u_io.u_buffer.g_vc[0].head[53]_reg/CLK`` for ``core_clk`` and
-``reg_access_wdata[18]_reg/CLK`` for ``reg_clk``; in round 1,
-``g_cpu[0].u_port.u_buffer.g_side[17].side[3]_reg/CLK`` and the same
-``reg_clk`` pin. Every port has a minimum input and
-output delay of 0.
+at both corners. In run 15's base these are
+``g_cpu[1].u_port.u_reorder.g_spare[1].data[35]_reg/CLK`` for ``core_clk``
+and ``reg_rdata[23]_reg/CLK`` for ``reg_clk``. Every port has a
+minimum input and output delay of 0.
 
 =========================== ======= ============ ============ ============
 Ports                       Share   820 MHz      850 MHz      Load
@@ -225,7 +222,7 @@ Ports                       Share   820 MHz      850 MHz      Load
 
 Each output is loaded as the last column gives, and every input is driven by
 ``BUFx4_ASAP7_75t_R``. Each core port has a register at the pin, and the
-worst port register stood 52.6 ps from the mean arrival in run 10b
+worst port register stood 44.9 ps from the mean arrival in run 15's base
 (``core_clk`` at SS, ``make port_skew`` and sign-off's ``clocks`` check),
 within the 58 ps that the tree is held to and sign-off's 61.0 ps (5% of the
 820 MHz period).
@@ -314,7 +311,7 @@ All flops are scan flops (SDFH) on eight chains. ``scan_en`` high shifts them
 and is held low in functional mode, where the hand-off SDC sets it to 0 by
 case analysis. It also drives the test enable of every clock gate. Shift mode
 runs both clocks at 100 MHz, with 5,000 ps budgets on every data port
-(``constraints/umbrail_xbar_shift.sdc``). The chains of run 10b (its tree
+(``constraints/umbrail_xbar_shift.sdc``). The chains of run 15 (its tree
 stage's chain file, which the 850 MHz revision keeps) are these.
 
 ======= ============== =============== ============ ======
@@ -337,13 +334,10 @@ parity of each chain.
 The shift-mode SDC is handed off as ``umbrail_xbar_shift.sdc``, written in an
 OpenROAD session of its own with ``scan_en`` held at 1, and its port budgets
 count from the register that this session found nearest the mean arrival. On
-run 10b's database that was ``g_cpu[3].u_port.out_flit[8]_reg/CLK`` for
-``core_clk`` (mean arrival 411.6 ps at SS) and
-``reg_access_wdata[18]_reg/CLK`` for ``reg_clk`` (100.2 ps), against
-``u_io.u_buffer.g_vc[0].head[53]_reg/CLK`` (413.8 ps) and the same
-``reg_clk`` register in the functional session. Round 1's shift SDC differs
-from the base's only in its ``core_clk`` register,
-``g_cpu[0].u_port.out_flit[116]_reg/CLK`` (411.3 ps). OpenSTA passes no rising
+run 15's base that was ``g_cpu[2].u_port.out_flit[30]_reg/CLK`` for
+``core_clk`` (mean arrival 397.4 ps at SS) and ``reg_rdata[23]_reg/CLK``
+for ``reg_clk`` (103.1 ps), against 382.3 ps for ``core_clk`` in the
+functional session. OpenSTA passes no rising
 edge through a clock gate whose test enable is held at 1 (``signoff help
 closing``), so a chip that times shift mode in OpenSTA leaves the registers
 behind the clock gates untimed there; sign-off times them.
@@ -365,9 +359,9 @@ only.
 The specification's limit is 3% static drop per rail at 0.63 V, and the base
 revision was planned for 2.8% (``doc/plan.rst``, Power grid). Sign-off feeds
 the block at its M9 pins, with 1.5 mW for each of the 20 macros and the
-activity of the bench's ``workload`` run. In run 10b's sign-off it measured
-1.15% on ``VDD`` and 1.75% on ``VSS`` (12.3 mV, at a macro of the south-east
-CPU port). That is the block's own drop from its pins, and
+activity of the bench's ``workload`` run. In run 15's base sign-off it
+measured 1.15% on ``VDD`` and 1.75% on ``VSS`` (12.3 mV, at a macro of the
+south-east CPU port). That is the block's own drop from its pins, and
 the chip's grid up to the pins comes on top.
 
 Timing views and corners
@@ -400,19 +394,16 @@ The check step read both models back and compared their arcs. Means are of the
 first table entry of each arc.
 
 ============================= ====== ================== ==================
-Arcs                          Count  SS, run 10b        FF, run 10b
-                                     (round 1)          (round 1)
+Arcs                          Count  SS, run 15         FF, run 15
 ============================= ====== ================== ==================
-Clock to output (rising edge) 1,661  558.21 ps (558.10) 324.77 ps (324.61)
-Setup of inputs               1,701  -150.59 ps         -128.88 ps
-                                     (-150.13)          (-128.54)
-Hold of inputs                1,698  216.44 ps (215.92) 161.95 ps (161.54)
+Clock to output (rising edge) 1,661  536.76 ps          315.31 ps
+Setup of inputs               1,701  -120.38 ps         -114.86 ps
+Hold of inputs                1,698  184.13 ps          147.20 ps
 ============================= ====== ================== ==================
 
 The sessions that wrote the models timed the block itself with the model SDC.
-On run 10b at 1219.5 ps the worst setup slack was +7.69 ps at SS and the worst
-hold slack +3.71 ps at FF; on release 1.0's round 1 at 1176.5 ps, +5.47 ps and
-+6.22 ps. The views of the revision of runs 13 and 14 were not written yet.
+On run 15's base at 1219.5 ps the worst setup slack was +10.43 ps at SS and
+the worst hold slack +6.04 ps at FF, both estimates at the macro pins.
 Hold inside the block is thin at FF. Where the chip times the block flat, or
 applies its own derates to the models' arcs, hold at the block's register
 inputs should be read again there.
@@ -420,19 +411,13 @@ inputs should be read again there.
 Open items
 ----------
 
-The base revision passed its whole ``signoff`` run (``SIGNOFF PASS``, 28
-checks) on run 10b at commit e89e048, recorded in ``runs/signoff.csv`` at
-commit 6f1a94d. The 850 MHz revision passed its whole ``signoff`` run
-(``SIGNOFF PASS``, 29 checks: setup +5.33 ps at SS and hold +8.09 ps at FF at
-1176.5 ps, 0.26% of instances touched) from commit d7dd707, recorded at
-commit 56d172a. The release state of both revisions is kept in the README.
-The 850 MHz revision of run 13, built by two rounds that route only their own
-nets, failed sign-off's ``routing`` and ``drc`` checks on 28 corner spacings
-between rerouted nets and held wires. Run 14's rounds check their wires and
-mend them, and that revision's whole ``signoff`` run ended in
-``SIGNOFF PASS umbrail_xbar_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`` (setup +5.99 ps at SS, hold +6.27 ps at FF, commit
-cd3b5d8). It is not yet released: ``make signoff`` from a clean checkout and
-``make release`` are still to run.
+The base revision of run 15 passed its whole ``signoff`` run (``SIGNOFF
+PASS``, 28 checks: setup +10.07 ps at SS and hold +6.04 ps at FF, both
+estimates at the macro pins), recorded in ``runs/signoff.csv``. The 850 MHz
+revision has not been rebuilt on it: its first round was still routing when
+run 15 ended, so it has no views and no sign-off on this base. Release 1.0
+(56d172a) is the last release, and it carries the hang that the admission
+change mends. The README keeps the state of both revisions.
 
 These items concern the views themselves.
 

@@ -295,8 +295,9 @@ OCV, 5%                                      59 ps         57 ps
 Left for credit check, arbiters, pointer mux 759 ps        718 ps
 ============================================ ============= =============
 
-The macro has only a typical view, so timing through it carries a 10% derate
-and is an estimate.
+The macro has only a typical view, so its delays and its setup and hold
+checks carry a 10% derate (55 ps for the Liberty's 50 ps setup and hold at
+every input), and timing through it is an estimate.
 
 Clock tree
 ~~~~~~~~~~

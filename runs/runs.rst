@@ -70,6 +70,15 @@ Run  Commit   Stage        WNS (ps)   TNS (ns)  Hold (ps) Overflow DRC    Area (
 14   cd3b5d8  eco round 1  -7.29      -0.020    +6.27     n/r      0      n/r         `r14_wire_check` (109 stale nets and 3 released, four sessions, 16.6 min)
 14   cd3b5d8  eco round 2  +5.99      0         +6.27     n/r      0      n/r         `r14_wire_check` (5 nets, two sessions, 5.0 min)
 14   cd3b5d8  sign-off     +5.99      0         +6.27     n/r      0      22,513      `r14_wire_check` (850 MHz revision, whole run: SIGNOFF PASS; ``routing`` and ``drc`` clean)
+15   11ed504  cts          -127.52    -32.09    +0.29     n/r      n/r    22,491      `r15_admission_derate_rebuild` (new RTL and derated macro checks, fresh clone, ``make gds``)
+15   11ed504  grt          -26.35     -0.297    +4.98     n/r      n/r    22,548      `r15_admission_derate_rebuild`
+15   11ed504  route        -28.85     -0.319    -5.86     n/r      0      22,548      `r15_admission_derate_rebuild` (flow report on the extracted route)
+15   11ed504  eco          -2.35      -0.003    -5.61     n/r      0      22,696      `r15_admission_derate_rebuild` (whole design rerouted after the repair)
+15   873591a  round        +10.07     0         +6.04     n/r      0      22,697      `r15_admission_derate_rebuild` (closing round: 43 cells, 40 nets routed)
+15   873591a  sign-off     +10.07     0         +6.04     n/r      0      22,508      `r15_admission_derate_rebuild` (base: SIGNOFF PASS, own checks 0 of 6 failed)
+15a  873591a  eco round 1  n/r        n/r       n/r       n/r      n/r    n/r         `r15_admission_derate_rebuild` (850 MHz round 1 stopped at its first repair move, RSZ-0074)
+15b  5d56daa  eco round 1  n/r        n/r       n/r       n/r      n/r    n/r         `r15_admission_derate_rebuild` (fresh guides: the same RSZ-0074)
+15c  b6b3d1a  eco round 1  n/r        n/r       n/r       n/r      33     n/r         `r15_admission_derate_rebuild` (repair guard: 12 nets kept; still routing when run 15 ended, 33 router violations after its second session)
 ==== ======== ============ ========== ========= ========= ======== ====== =========== ===================
 
 n/r: not reached or not read in that run. ``work``: trial scripts that were

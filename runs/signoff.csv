@@ -3,19 +3,19 @@ umbrail_xbar,bench_header_latency_cycles,6
 umbrail_xbar,bench_mixed_vc_flits_per_cycle,1
 umbrail_xbar,bench_output_flits_per_cycle,1
 umbrail_xbar,bench_read_interval_cycles,4
-umbrail_xbar,cell_area_um2,16891.6
+umbrail_xbar,cell_area_um2,16890.8
 umbrail_xbar,core_area_um2,41094.8
 umbrail_xbar,die_area_um2,42901.1
 umbrail_xbar,excepted_endpoints,6520
 umbrail_xbar,exceptions,14
-umbrail_xbar,hold_slack_ns,0.003712
+umbrail_xbar,hold_slack_ns,0.006036
 umbrail_xbar,max_delays_ns,11.2195
 umbrail_xbar,period_ns,1.2195
-umbrail_xbar,power_mw,147.312
-umbrail_xbar,setup_slack_ns,0.007552
-umbrail_xbar,synth_cells,79412
-umbrail_xbar,timed_endpoints,96946
-umbrail_xbar,wire_length_um,1.0261e+06
+umbrail_xbar,power_mw,147.872
+umbrail_xbar,setup_slack_ns,0.010073
+umbrail_xbar,synth_cells,79406
+umbrail_xbar,timed_endpoints,96962
+umbrail_xbar,wire_length_um,1.02695e+06
 umbrail_xbar_eco,bench_header_latency_cycles,6
 umbrail_xbar_eco,bench_mixed_vc_flits_per_cycle,1
 umbrail_xbar_eco,bench_output_flits_per_cycle,1
