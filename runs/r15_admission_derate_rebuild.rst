@@ -181,12 +181,23 @@ the tool was not found. The rounds now source ``eco/repair_guard.tcl``
 runs the repair again from the state reached, up to 20 times.
 
 With the guard, round 1 (b6b3d1a, ``make eco-signoff`` in a fresh clone)
-stopped on the same 12 nets as the trial and repaired past them. Its first
-routing session of the 75 stale nets ended in 8 router violations; the
-second took 14 minutes and ended with 33 after the router's 24 passes, and
-the round was still in its wire check when run 15 ended. Round 2, the
-revision's GDS and its sign-off did not run, and ``make eco-handoff`` did
-not either.
+stopped on the same 12 nets as the trial and repaired past them. Its report::
+
+  added 13, resized 162 (112 threshold swaps in place), 175 of 101,557
+  nets rerouted 473 (458 stale, 15 held neighbours released)
+  wire check 110, 29, ... 0 after seven sessions, route time 49.1 min
+  before setup at SS: WNS -32.93 ps, TNS -1155.1 ps, 99 failing endpoints
+  repair view at SS: setup 10.19 ps, hold 20.31 ps
+  after extracted at SS: setup -25.98 ps, hold 20.36 ps (86 failing)
+  after extracted at FF: setup 285.13 ps, hold 6.04 ps
+
+Run 14's round 1 routed 109 stale nets and lost 17 ps between its repair
+view and its extracted wires; this one routed four times as many and lost
+36 ps. The repair estimates each net it changes from its global route, and
+RSZ-0074 shows global routes on this base that miss pins, which may make
+those estimates low. That was not checked. Round 2 started on round 1's
+extracted wires and did not end within run 15, so the revision's GDS, its
+sign-off and ``make eco-handoff`` did not run.
 
 Hand-off views of the base
 --------------------------
