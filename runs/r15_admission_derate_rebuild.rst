@@ -195,9 +195,19 @@ Run 14's round 1 routed 109 stale nets and lost 17 ps between its repair
 view and its extracted wires; this one routed four times as many and lost
 36 ps. The repair estimates each net it changes from its global route, and
 RSZ-0074 shows global routes on this base that miss pins, which may make
-those estimates low. That was not checked. Round 2 started on round 1's
-extracted wires and did not end within run 15, so the revision's GDS, its
-sign-off and ``make eco-handoff`` did not run.
+those estimates low. That was not checked.
+
+Round 2 on round 1's extracted wires::
+
+  added 4, resized 54 (26 swaps in place), running total 233 of 101,557
+  nets rerouted 82 (79 stale, 3 released), wire check 0, route time 18.9 min
+  repair view at SS: setup 4.91 ps
+  after extracted at SS: setup -27.66 ps, TNS -71.8 ps, 8 failing endpoints
+  after extracted at FF: hold 6.04 ps
+
+It met no RSZ-0074, and lost 32.6 ps between its view and its extracted
+wires. The revision's GDS, its sign-off and ``make eco-handoff`` were not
+run on this result; ``make eco-signoff`` was stopped after round 2.
 
 Hand-off views of the base
 --------------------------
@@ -217,8 +227,12 @@ Clean clones with an empty HOME passed ``.ci/run`` (4 passed, 0 failed):
 Not done
 --------
 
-- The 850 MHz revision on the new base: rounds, GDS, sign-off and its
-  hand-off views (``signoff/pending``, row ``eco-signoff``).
+- Closing the 850 MHz revision on the new base (-27.66 ps after two
+  rounds), its GDS, sign-off and hand-off views (``signoff/pending``, row
+  ``eco-signoff``).
+- A check of the repair's estimate for the nets it changes, against their
+  extracted wires, which would show whether the 33 to 36 ps lost per round
+  come from the broken global routes.
 - ``make release`` on run 15's state.
 - The cause of RSZ-0074 on the closing round's output, which the repair of
   the ECO stage's database did not meet.

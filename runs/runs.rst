@@ -79,6 +79,7 @@ Run  Commit   Stage        WNS (ps)   TNS (ns)  Hold (ps) Overflow DRC    Area (
 15a  873591a  eco round 1  n/r        n/r       n/r       n/r      n/r    n/r         `r15_admission_derate_rebuild` (850 MHz round 1 stopped at its first repair move, RSZ-0074)
 15b  5d56daa  eco round 1  n/r        n/r       n/r       n/r      n/r    n/r         `r15_admission_derate_rebuild` (fresh guides: the same RSZ-0074)
 15   b6b3d1a  eco round 1  -25.98     -0.896    +6.04     n/r      0      n/r         `r15_admission_derate_rebuild` (repair guard: 12 nets kept; 473 nets routed in seven sessions, 49.1 min; repair view +10.19 ps)
+15   b6b3d1a  eco round 2  -27.66     -0.072    +6.04     n/r      0      n/r         `r15_admission_derate_rebuild` (82 nets routed in 18.9 min; repair view +4.91 ps; GDS and sign-off not run)
 ==== ======== ============ ========== ========= ========= ======== ====== =========== ===================
 
 n/r: not reached or not read in that run. ``work``: trial scripts that were

@@ -35,8 +35,10 @@ commit b6b3d1a it repaired past the error, keeping 12 such nets as they
 were, and routed 458 stale nets and 15 released neighbours clean in seven
 sessions (49.1 min). Its repair view read +10.19 ps of setup at SS, but its
 extracted wires read -25.98 ps with 86 failing endpoints, against -32.93 ps
-and 99 before it. Round 2 was started and did not end within run 15, so
-the revision's GDS and its sign-off did not run (`signoff/pending`). The revisions signed off at 850 MHz before (release
+and 99 before it. Round 2 on those wires touched 58 more cells and routed
+82 nets clean; its repair view read +4.91 ps and its extracted wires
+-27.66 ps with 8 failing endpoints (TNS -0.072 ns). The revision's GDS and
+its sign-off were not run on that result (`signoff/pending`). The revisions signed off at 850 MHz before (release
 1.0 at 56d172a, run 14 at cd3b5d8) lie on the earlier layout, without the
 admission change and the derated macro checks.
 
@@ -57,10 +59,10 @@ the history of earlier runs.
 | Detailed route violations | 0 | 0 (sign-off `routing` and `drc`) | run 15 (873591a) |
 | Setup WNS / TNS at 820 MHz, SS | 0 / 0 | +10.07 ps / 0 at SS, +211.5 ps at TT, +310.7 ps at FF (sign-off, func, an estimate); shift mode +4.04 ns | run 15 (873591a) |
 | Hold at SS and FF | clean | +6.04 ps at FF, +13.8 ps at TT, +20.3 ps at SS (sign-off, both modes, an estimate) | run 15 (873591a) |
-| Setup WNS / TNS at 850 MHz (ECO), SS | 0 / 0 | not met on run 15's base: -25.98 ps / -0.896 ns, 86 endpoints after round 1 (its extracted wires; round 2 not ended); the base before it: -32.93 ps / -1.155 ns, 99 endpoints | run 15 (b6b3d1a) |
+| Setup WNS / TNS at 850 MHz (ECO), SS | 0 / 0 | not met on run 15's base: -27.66 ps / -0.072 ns, 8 endpoints after round 2 (extracted wires), -25.98 ps / -0.896 ns, 86 endpoints after round 1; the base before the rounds: -32.93 ps / -1.155 ns, 99 endpoints | run 15 (b6b3d1a) |
 | Hold at 850 MHz (ECO) | clean | not measured on run 15's base | run 15 |
 | Clock nets with wires changed by the ECO, macros and grid | 0 | not measured on run 15's base (`make clock-wires`, `make frozen-supply`) | run 15 |
-| Instances touched by the ECO rounds | at most 5% | not measured on run 15's base | run 15 |
+| Instances touched by the ECO rounds | at most 5% | 233 of 101,557 (0.23%) in the round reports (175 and 58); not judged by sign-off on run 15's base | run 15 (b6b3d1a) |
 | SLVT share of cells | at most 25% (20% held in the base) | 0.9% of the final netlist (`slvt_share`) | run 15 |
 | Header latency, input pin to output pin | at most 8 cycles | 6 | bench `test=latency` (run 15, sign-off) |
 | Output flits per cycle | 1.0 | 1.000 | bench `test=permutation` (run 15, sign-off) |
@@ -162,9 +164,10 @@ These are the items not met or not yet measured.
   left setup at -25.98 ps on its extracted wires where its repair view read
   +10.19 ps. The repair estimates a changed net from its global route, and
   RSZ-0074 shows global routes on this base that miss pins, which may make
-  those estimates low; that was not checked. Round 2 did not end within run
-  15, and the GDS and `make eco-signoff` did not run (`signoff/pending`,
-  row `eco-signoff`).
+  those estimates low; that was not checked. Round 2 repaired to +4.91 ps in
+  its view and read -27.66 ps (8 endpoints) on its extracted wires. The GDS
+  and `make eco-signoff` were not run on it (`signoff/pending`, row
+  `eco-signoff`).
 * No release has been made of run 15's state: `make release` has not run on
   it, and release 1.0 (56d172a) carries the hang that a5ce6cb mends.
 * The integration notes' clock and timing-model figures come from the
