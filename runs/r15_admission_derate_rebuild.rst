@@ -222,7 +222,7 @@ CI
 
 Clean clones with an empty HOME passed ``.ci/run`` (4 passed, 0 failed):
 1f5bc7c in 15 min 7 s beside the base's global and detailed route, and
-82221cb in 13 min 35 s beside the 850 MHz round 2.
+82221cb in 13 min 35 s beside the 850 MHz rounds.
 
 Not done
 --------

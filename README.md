@@ -134,7 +134,7 @@ always run on 8 threads, whatever `THREADS` says, so that their results
 repeat.
 
 CI took 13 min 35 s on a clean clone of commit 82221cb with an empty HOME,
-beside the 850 MHz round 2 of run 15, and 15 min 7 s on one of 1f5bc7c
+beside the 850 MHz rounds of run 15, and 15 min 7 s on one of 1f5bc7c
 beside the base's global and detailed route, within its 20-minute aim.
 Global placement is its longest step.
 
