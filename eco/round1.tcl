@@ -14,4 +14,5 @@ set eco_hold_margin 6
 set eco_slew_margin 10
 
 source eco/repair_guard.tcl
+source eco/steiner_estimates.tcl
 source eco/round.tcl
