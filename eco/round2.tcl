@@ -2,9 +2,10 @@ set round 2
 
 # MARGINS
 # Round 2 repairs on round 1's extracted wires, so only the nets that it changes itself are
-# estimated. It changes a few cells on the worst paths, and keeps the loss of one rerouted
-# net on the path (4.7 ps in round 13e) as its setup margin.
-set eco_setup_margin 6
+# estimated. On run 15's round 1 result, a round 2 with Steiner estimates read +6.25 ps in
+# its view and -8.14 ps on its extracted wires (run 16, trial t2), so it keeps 15 ps of setup
+# margin.
+set eco_setup_margin 15
 set eco_hold_margin 4
 set eco_slew_margin 10
 
