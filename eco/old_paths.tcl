@@ -8,19 +8,13 @@
 # guides drawn round that wire (wire_guides, grown by released_margin), joined to its pins by
 # the pieces of its new global route that lie within pin_reach (um) of the box that holds each
 # pin's old and new place. Nets with a pin on an added cell, whose wire may have to reach far
-# from the old path, and clock nets keep their global route. A net that the wire check names
-# again is routed in its second session within guides grown by old_path_margin, which leaves
-# the router other tracks near the old path, and from its third on with its global route: on
-# the first trial of this scheme, net7183 kept one end-of-line spacing of its own on M3 in
-# four sessions within the narrow guides.
+# from the old path, and clock nets keep their global route.
 set pin_reach 1.0
-set old_path_margin 1.0
-set old_path_sessions [dict create]
 
 rename route_session stock_route_session
 
 proc route_session {names prefix report attempt start_guides obstructions {tight {}}} {
-  global eco_start released_margin pin_reach old_path_margin old_path_sessions
+  global eco_start released_margin pin_reach
   if {![info exists ::old_paths_block]} {
     set ::old_paths_db [odb::dbDatabase_create]
     odb::read_db $::old_paths_db $eco_start.odb
@@ -44,8 +38,7 @@ proc route_session {names prefix report attempt start_guides obstructions {tight
         set added 1
       }
     }
-    dict incr old_path_sessions $name
-    if {!$added && [dict get $old_path_sessions $name] <= 2} {
+    if {!$added} {
       lappend old $name
     }
   }
@@ -73,10 +66,9 @@ proc route_session {names prefix report attempt start_guides obstructions {tight
   file delete $prefix.new_guides
 
   set reach [expr {round($pin_reach * [$block getDbUnitsPerMicron])}]
+  set paths [wire_guides $start_block $old $released_margin]
   set joined 0
   foreach name $old {
-    set margin [expr {[dict get $old_path_sessions $name] == 1 ? $released_margin : $old_path_margin}]
-    set paths [wire_guides $start_block [list $name] $margin]
     set windows {}
     foreach iterm [[$block findNet $name] getITerms] {
       set box [$iterm getBBox]
