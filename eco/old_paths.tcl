@@ -11,16 +11,22 @@
 # from the old path, and clock nets keep their global route.
 set pin_reach 1.0
 
+# The round's start database, read once into a database of its own.
+proc start_block {} {
+  global eco_start
+  if {![info exists ::start_block]} {
+    set db [odb::dbDatabase_create]
+    odb::read_db $db $eco_start.odb
+    set ::start_block [[$db getChip] getBlock]
+  }
+  return $::start_block
+}
+
 rename route_session stock_route_session
 
 proc route_session {names prefix report attempt start_guides obstructions {tight {}}} {
-  global eco_start released_margin pin_reach
-  if {![info exists ::old_paths_block]} {
-    set ::old_paths_db [odb::dbDatabase_create]
-    odb::read_db $::old_paths_db $eco_start.odb
-    set ::old_paths_block [[$::old_paths_db getChip] getBlock]
-  }
-  set start_block $::old_paths_block
+  global released_margin pin_reach
+  set start_block [start_block]
   set block [ord::get_db_block]
   set old {}
   foreach name $names {

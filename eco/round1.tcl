@@ -16,4 +16,5 @@ set eco_slew_margin 10
 source eco/repair_guard.tcl
 source eco/steiner_estimates.tcl
 source eco/old_paths.tcl
+source eco/stale_nets.tcl
 source eco/round.tcl

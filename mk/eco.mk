@@ -21,7 +21,7 @@ eco-round2: $(ECO_DIR)/eco_round2.odb
 eco-gds: $(ECO_DIR)/6_final.gds
 
 # SIGNATURES
-ECO_SCRIPTS = $(FLOW_SCRIPTS) flow/lib/repair_vt.tcl eco/common.tcl eco/round.tcl eco/wires.tcl eco/route_nets.tcl flow/lib/eco_route.tcl eco/repair_guard.tcl eco/steiner_estimates.tcl eco/old_paths.tcl
+ECO_SCRIPTS = $(FLOW_SCRIPTS) flow/lib/repair_vt.tcl eco/common.tcl eco/round.tcl eco/wires.tcl eco/route_nets.tcl flow/lib/eco_route.tcl eco/repair_guard.tcl eco/steiner_estimates.tcl eco/old_paths.tcl eco/stale_nets.tcl
 ECO_SIGNATURE_eco_round1 = $(ECO_BASE_DIR)/6_final.odb $(ECO_BASE_DIR)/6_final.spef $(ECO_SCRIPTS) eco/round1.tcl
 ECO_SETTINGS_eco_round1 = $(OPENROAD) -version && echo "threads $(ROUTE_THREADS) detail route $(ECO_DETAIL_ROUTE) $(ECO_ROUTE_SCOPE)"
 ECO_SIGNATURE_eco_round2 = $(ECO_DIR)/eco_round1.odb $(ECO_DIR)/eco_round1.spef $(ECO_SCRIPTS) eco/round2.tcl
