@@ -414,9 +414,9 @@ Open items
 The base revision of run 15 passed its whole ``signoff`` run (``SIGNOFF
 PASS``, 28 checks: setup +10.07 ps at SS and hold +6.04 ps at FF, both
 estimates at the macro pins), recorded in ``runs/signoff.csv``. The 850 MHz
-revision has not been rebuilt on it: after its two rounds setup read
--27.66 ps at SS on the extracted wires, so it has no views and no sign-off
-on this base. Release 1.0
+revision has not been rebuilt on it: after its first round of run 16 setup
+read -20.07 ps at SS on the extracted wires (commit 7eab448), so it has no
+views and no sign-off on this base. Release 1.0
 (56d172a) is the last release, and it carries the hang that the admission
 change mends. The README keeps the state of both revisions.
 

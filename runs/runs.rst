@@ -80,6 +80,12 @@ Run  Commit   Stage        WNS (ps)   TNS (ns)  Hold (ps) Overflow DRC    Area (
 15b  5d56daa  eco round 1  n/r        n/r       n/r       n/r      n/r    n/r         `r15_admission_derate_rebuild` (fresh guides: the same RSZ-0074)
 15   b6b3d1a  eco round 1  -25.98     -0.896    +6.04     n/r      0      n/r         `r15_admission_derate_rebuild` (repair guard: 12 nets kept; 473 nets routed in seven sessions, 49.1 min; repair view +10.19 ps)
 15   b6b3d1a  eco round 2  -27.66     -0.072    +6.04     n/r      0      n/r         `r15_admission_derate_rebuild` (82 nets routed in 18.9 min; repair view +4.91 ps; GDS and sign-off not run)
+16t2 3d1f6fc  eco round 2  -8.14      -0.082    +6.04     n/r      3      n/r         `r16_eco_view_loss` (trial on run 15's round 1, Steiner estimates: view +6.25 ps; 43 nets, ten sessions, 58.5 min)
+16   3d1f6fc  eco round 1  -25.98     -0.896    +6.04     n/r      0      n/r         `r16_eco_view_loss` (Steiner estimates: the same cells and slack as run 15; 48.9 min of routing)
+16   0b89c11  eco round 1  -24.23     -0.678    +5.85     n/r      5      n/r         `r16_eco_view_loss` (442 of 458 stale nets along their old wires; ten sessions, 54.8 min; view +10.19 ps)
+16a  85791d3  eco round 1  n/r        n/r       n/r       n/r      n/r    n/r         `r16_eco_view_loss` (1 um guides for nets routed again: 47 router violations after the second session's 24 passes; stopped)
+16t3 78719d5  eco round 2  n/r        n/r       n/r       n/r      n/r    n/r         `r16_eco_view_loss` (trial on 0b89c11's round 1: view +6.99 ps; 409 nets without wires; stopped)
+16   7eab448  eco round 1  -20.07     -0.395    +6.04     n/r      4      n/r         `r16_eco_view_loss` (330 wires copied back, 130 nets routed, ten sessions, 29.2 min; view +10.19 ps)
 ==== ======== ============ ========== ========= ========= ======== ====== =========== ===================
 
 n/r: not reached or not read in that run. ``work``: trial scripts that were

@@ -29,16 +29,22 @@ six own checks passed and no base item in `signoff/pending`. The base's inputs
 are the same at every later commit of run 15.
 
 The 850 MHz revision `umbrail_xbar_eco` is **not signed off** on this
-base. Its round 1 stopped at its first repair move with RSZ-0074 (a global
-route that does not reach all of a net's pins). With the repair guard of
-commit b6b3d1a it repaired past the error, keeping 12 such nets as they
-were, and routed 458 stale nets and 15 released neighbours clean in seven
-sessions (49.1 min). Its repair view read +10.19 ps of setup at SS, but its
-extracted wires read -25.98 ps with 86 failing endpoints, against -32.93 ps
-and 99 before it. Round 2 on those wires touched 58 more cells and routed
-82 nets clean; its repair view read +4.91 ps and its extracted wires
--27.66 ps with 8 failing endpoints (TNS -0.072 ns). The revision's GDS and
-its sign-off were not run on that result (`signoff/pending`). The revisions signed off at 850 MHz before (release
+base. Run 15's two rounds left setup at -27.66 ps at SS on their extracted
+wires (8 endpoints), where their repair views had read +10.19 and +4.91 ps.
+Run 16 (`runs/r16_eco_view_loss.rst`) found where the margin goes and changed
+the rounds: a net that a repair creates is now estimated from a Steiner tree
+instead of counting no wire (3d1f6fc), a stale net is routed along its
+signed-off wire instead of its new global route (0b89c11), round 2 keeps
+15 ps of setup margin (da6e26f), and a net whose wire the repair had already
+removed is judged stale or gets its signed-off wire back (7eab448), where
+before every such net was routed again. Round 1 at 7eab448 routed 130 nets
+instead of 472 and read -20.07 ps with 57 failing endpoints on its extracted
+wires, against -32.93 ps and 99 before it; its route left 4 violations in
+the wire check, one end-of-line spacing of `net7183` on M3, after ten
+sessions. The resizer still replaces a resized net's extracted wire by an
+estimate that is low for long nets: three such nets cost 34 ps on round 1's
+worst path at 0b89c11. The revision's GDS and its sign-off were not run
+(`signoff/pending`). The revisions signed off at 850 MHz before (release
 1.0 at 56d172a, run 14 at cd3b5d8) lie on the earlier layout, without the
 admission change and the derated macro checks.
 
@@ -59,10 +65,10 @@ the history of earlier runs.
 | Detailed route violations | 0 | 0 (sign-off `routing` and `drc`) | run 15 (873591a) |
 | Setup WNS / TNS at 820 MHz, SS | 0 / 0 | +10.07 ps / 0 at SS, +211.5 ps at TT, +310.7 ps at FF (sign-off, func, an estimate); shift mode +4.04 ns | run 15 (873591a) |
 | Hold at SS and FF | clean | +6.04 ps at FF, +13.8 ps at TT, +20.3 ps at SS (sign-off, both modes, an estimate) | run 15 (873591a) |
-| Setup WNS / TNS at 850 MHz (ECO), SS | 0 / 0 | not met on run 15's base: -27.66 ps / -0.072 ns, 8 endpoints after round 2 (extracted wires), -25.98 ps / -0.896 ns, 86 endpoints after round 1; the base before the rounds: -32.93 ps / -1.155 ns, 99 endpoints | run 15 (b6b3d1a) |
-| Hold at 850 MHz (ECO) | clean | not measured on run 15's base | run 15 |
+| Setup WNS / TNS at 850 MHz (ECO), SS | 0 / 0 | not met on run 15's base: -20.07 ps / -0.395 ns, 57 endpoints after round 1 (extracted wires, 4 violations left in its wire check); the base before the rounds: -32.93 ps / -1.155 ns, 99 endpoints. Run 15's two rounds: -27.66 ps / -0.072 ns, 8 endpoints | run 16 (7eab448), run 15 (b6b3d1a) |
+| Hold at 850 MHz (ECO) | clean | +6.04 ps at FF after round 1 (extracted wires, not a sign-off) | run 16 (7eab448) |
 | Clock nets with wires changed by the ECO, macros and grid | 0 | not measured on run 15's base (`make clock-wires`, `make frozen-supply`) | run 15 |
-| Instances touched by the ECO rounds | at most 5% | 233 of 101,557 (0.23%) in the round reports (175 and 58); not judged by sign-off on run 15's base | run 15 (b6b3d1a) |
+| Instances touched by the ECO rounds | at most 5% | 175 of 101,557 (0.17%) in round 1's report; not judged by sign-off on run 15's base | run 16 (7eab448) |
 | SLVT share of cells | at most 25% (20% held in the base) | 0.9% of the final netlist (`slvt_share`) | run 15 |
 | Header latency, input pin to output pin | at most 8 cycles | 6 | bench `test=latency` (run 15, sign-off) |
 | Output flits per cycle | 1.0 | 1.000 | bench `test=permutation` (run 15, sign-off) |
@@ -133,9 +139,9 @@ redone when the content of its inputs changes, and appends its wall time to
 always run on 8 threads, whatever `THREADS` says, so that their results
 repeat.
 
-CI took 13 min 35 s on a clean clone of commit 82221cb with an empty HOME,
-beside the 850 MHz rounds of run 15, and 15 min 7 s on one of 1f5bc7c
-beside the base's global and detailed route, within its 20-minute aim.
+CI took 13 min 8 s on a clean clone of commit 0b89c11 with an empty HOME,
+beside an 850 MHz round 1 of run 16, 13 min 35 s on one of 82221cb and
+15 min 7 s on one of 1f5bc7c, within its 20-minute aim.
 Global placement is its longest step.
 
 ## Own checks
@@ -159,15 +165,17 @@ Each script was seen to fail once on a bad input.
 
 These are the items not met or not yet measured.
 
-* The 850 MHz revision has not been rebuilt on run 15's base. Round 1 (with
-  `eco/repair_guard.tcl`) touched 175 cells and routed 473 nets clean, but
-  left setup at -25.98 ps on its extracted wires where its repair view read
-  +10.19 ps. The repair estimates a changed net from its global route, and
-  RSZ-0074 shows global routes on this base that miss pins, which may make
-  those estimates low; that was not checked. Round 2 repaired to +4.91 ps in
-  its view and read -27.66 ps (8 endpoints) on its extracted wires. The GDS
-  and `make eco-signoff` were not run on it (`signoff/pending`, row
-  `eco-signoff`).
+* The 850 MHz revision has not been rebuilt on run 15's base. Round 1 at
+  7eab448 read +10.19 ps in its repair view and -20.07 ps (57 endpoints) on
+  its extracted wires, and its route left 4 violations in the wire check
+  after ten sessions: an end-of-line spacing of `net7183` on M3, the same in
+  its last seven sessions within its old-path guides. When the repair resizes
+  a driver, the resizer replaces that net's extracted wire by an estimate,
+  which for nets over 20 fF is 0.84 of the extracted capacitance from
+  Steiner trees; on round 1's worst path at 0b89c11 three such nets lost
+  34 ps. A parasitics source that would keep the extracted wires
+  (`detailed_routing`) stopped the repair with RSZ-0074. The GDS and
+  `make eco-signoff` were not run (`signoff/pending`, row `eco-signoff`).
 * No release has been made of run 15's state: `make release` has not run on
   it, and release 1.0 (56d172a) carries the hang that a5ce6cb mends.
 * The integration notes' clock and timing-model figures come from the
@@ -202,9 +210,11 @@ These are the items not met or not yet measured.
   `frozen` figures compare the final layout with the base. Both lie far
   inside the 5% budget; `scripts/eco_budget.py` reads the round reports.
 * A net routed again beside held wires can land on lower layers than its
-  signed-off wire (twice the resistance, up to 27 ps more delay in run 13),
-  which the repair does not see. Round 2 repairs on round 1's extracted wires
-  for that reason.
+  signed-off wire (twice the resistance, up to 27 ps more delay in run 13;
+  `net7216` with 37 um of M2 for 3 um in run 15). The rounds route each
+  stale net within guides round its signed-off wire (`eco/old_paths.tcl`),
+  which kept `net7216` on M4 in run 16, and round 2 repairs on round 1's
+  extracted wires.
 * The clock gate enables of the input buffers (`u_next_gate`, `u_head_gate`)
   stay the critical paths at both frequencies: about a nanosecond of
   allocator logic from the credit registers, launched about 150 ps later in
