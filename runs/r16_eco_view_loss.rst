@@ -193,14 +193,23 @@ long nets. The four violations left are the end-of-line spacing of
 ``net7183`` on M3, the same in each of the last seven sessions within its
 0.3 um guides.
 
-Round 2 at 7eab448 started on that result in the same ``make`` and had not
-ended when this record was written.
+Round 2 at 7eab448 then ran in the same ``make``::
+
+  eco: 270 nets had lost their wires before the stale nets were judged, 66 of them stale
+  eco: wires of 204 nets copied from build/umbrail_xbar_eco/eco_round1.odb
+  29 cells new, resized or moved, 69 swapped in place, 66 stale nets
+  repair: +12.51 ps in its view, 3 endpoints short of the 15 ps margin
+  wire check 20, 7, 3, 3, 2, 1, 1, ...
+
+It was stopped in its eighth routing session, with one violation left
+(``_040610_`` and ``_040698_`` routed again), before its extraction, so
+that the run's records could land within the session.
 
 Not done
 --------
 
-- Round 2 at 7eab448, the revision's GDS, its sign-off and its hand-off
-  views (``signoff/pending``, row ``eco-signoff``).
+- Round 2 at 7eab448 to its end, the revision's GDS, its sign-off and its
+  hand-off views (``signoff/pending``, row ``eco-signoff``).
 - A repair view that keeps a resized net's extracted wire. The resizer
   replaces it with an estimate, 0.84 of the extracted capacitance for long
   nets, and the stages through three such nets lost 34 ps on round 1's worst

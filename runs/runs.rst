@@ -86,6 +86,7 @@ Run  Commit   Stage        WNS (ps)   TNS (ns)  Hold (ps) Overflow DRC    Area (
 16a  85791d3  eco round 1  n/r        n/r       n/r       n/r      n/r    n/r         `r16_eco_view_loss` (1 um guides for nets routed again: 47 router violations after the second session's 24 passes; stopped)
 16t3 78719d5  eco round 2  n/r        n/r       n/r       n/r      n/r    n/r         `r16_eco_view_loss` (trial on 0b89c11's round 1: view +6.99 ps; 409 nets without wires; stopped)
 16   7eab448  eco round 1  -20.07     -0.395    +6.04     n/r      4      n/r         `r16_eco_view_loss` (330 wires copied back, 130 nets routed, ten sessions, 29.2 min; view +10.19 ps)
+16   7eab448  eco round 2  n/r        n/r       n/r       n/r      1      n/r         `r16_eco_view_loss` (view +12.51 ps; 66 stale nets, 204 wires copied back; stopped in its eighth session)
 ==== ======== ============ ========== ========= ========= ======== ====== =========== ===================
 
 n/r: not reached or not read in that run. ``work``: trial scripts that were

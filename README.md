@@ -139,9 +139,9 @@ redone when the content of its inputs changes, and appends its wall time to
 always run on 8 threads, whatever `THREADS` says, so that their results
 repeat.
 
-CI took 13 min 8 s on a clean clone of commit 0b89c11 with an empty HOME,
-beside an 850 MHz round 1 of run 16, 13 min 35 s on one of 82221cb and
-15 min 7 s on one of 1f5bc7c, within its 20-minute aim.
+CI took 14 min 49 s on a clean clone of commit c1e6a88 with an empty HOME,
+beside an 850 MHz round 2 of run 16, and 13 min 8 s on one of 0b89c11,
+within its 20-minute aim.
 Global placement is its longest step.
 
 ## Own checks
