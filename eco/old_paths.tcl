@@ -11,6 +11,14 @@
 # from the old path, and clock nets keep their global route.
 set pin_reach 1.0
 
+# A net that the wire check names again after old_path_sessions sessions along its old wire
+# keeps its global route from then on. On round 1 at 7eab448 (run 16) net7183 kept one
+# end-of-line spacing on M3 within its 0.3 um guides through the last seven sessions, and
+# guides 1 um wide (85791d3) stalled the router. The count of each net's sessions is kept
+# across the round's sessions.
+set old_path_sessions 2
+set ::old_path_count [dict create]
+
 # The round's start database, read once into a database of its own.
 proc start_block {} {
   global eco_start
@@ -25,10 +33,11 @@ proc start_block {} {
 rename route_session stock_route_session
 
 proc route_session {names prefix report attempt start_guides obstructions {tight {}}} {
-  global released_margin pin_reach
+  global released_margin pin_reach old_path_sessions
   set start_block [start_block]
   set block [ord::get_db_block]
   set old {}
+  set own {}
   foreach name $names {
     if {[dict exists $tight $name]} {
       continue
@@ -44,9 +53,19 @@ proc route_session {names prefix report attempt start_guides obstructions {tight
         set added 1
       }
     }
-    if {!$added} {
-      lappend old $name
+    if {$added} {
+      continue
     }
+    set count [expr {[dict exists $::old_path_count $name] ? [dict get $::old_path_count $name] : 0}]
+    if {$count >= $old_path_sessions} {
+      lappend own $name
+      continue
+    }
+    dict set ::old_path_count $name [incr count]
+    lappend old $name
+  }
+  if {[llength $own]} {
+    puts "eco: [join $own {, }] routed again after $old_path_sessions sessions along the old wire, on the global route"
   }
   if {![llength $old]} {
     return [stock_route_session $names $prefix $report $attempt $start_guides $obstructions $tight]
