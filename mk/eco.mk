@@ -24,7 +24,7 @@ eco-gds: $(ECO_DIR)/6_final.gds
 ECO_SCRIPTS = $(FLOW_SCRIPTS) flow/lib/repair_vt.tcl eco/common.tcl eco/round.tcl eco/wires.tcl eco/route_nets.tcl flow/lib/eco_route.tcl eco/repair_guard.tcl eco/steiner_estimates.tcl eco/old_paths.tcl eco/stale_nets.tcl
 ECO_SIGNATURE_eco_round1 = $(ECO_BASE_DIR)/6_final.odb $(ECO_BASE_DIR)/6_final.spef $(ECO_SCRIPTS) eco/round1.tcl
 ECO_SETTINGS_eco_round1 = $(OPENROAD) -version && echo "threads $(ROUTE_THREADS) detail route $(ECO_DETAIL_ROUTE) $(ECO_ROUTE_SCOPE)"
-ECO_SIGNATURE_eco_round2 = $(ECO_DIR)/eco_round1.odb $(ECO_DIR)/eco_round1.spef $(ECO_SCRIPTS) eco/round2.tcl
+ECO_SIGNATURE_eco_round2 = $(ECO_DIR)/eco_round1.odb $(ECO_DIR)/eco_round1.spef $(ECO_SCRIPTS) eco/round2.tcl eco/threshold_round.tcl
 ECO_SETTINGS_eco_round2 = $(ECO_SETTINGS_eco_round1)
 ECO_SIGNATURE_6_final = $(ECO_DIR)/$(lastword $(ECO_ROUNDS)).odb $(ECO_DIR)/$(lastword $(ECO_ROUNDS)).spef $(ECO_SCRIPTS) flow/lib/finish.tcl \
   $(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
@@ -59,7 +59,7 @@ $(ECO_DIR)/eco_round1.odb: $(ECO_DIR)/eco_round1.sig
 	$(call eco_stage,eco_round1,'set eco_start $(ECO_BASE_DIR)/6_final' 'set eco_detail_route $(ECO_DETAIL_ROUTE)' \
 	  'set eco_route_scope $(ECO_ROUTE_SCOPE)' 'source eco/round1.tcl')
 
-# Round 2 repairs what round 1 left within its margins, on round 1's extracted wires.
+# Round 2 swaps threshold voltages in place on round 1's extracted wires (eco/threshold_round.tcl).
 $(ECO_DIR)/eco_round2.odb: private override THREADS = $(ROUTE_THREADS)
 $(ECO_DIR)/eco_round2.odb: $(ECO_DIR)/eco_round2.sig
 	$(call eco_stage,eco_round2,'set eco_start $(ECO_DIR)/eco_round1' 'set eco_detail_route $(ECO_DETAIL_ROUTE)' \
