@@ -19,6 +19,14 @@ set pin_reach 1.0
 set old_path_sessions 2
 set ::old_path_count [dict create]
 
+# A violation that names such a net alone is the net's own, and no held wire can be kept out
+# of it. On round 1 at 59a7da2 (run 17) net7183 kept one end-of-line spacing on M3 at
+# (161.604, 82.049) um through seven sessions on its global route too. Each session of such a
+# net therefore gets a routing obstruction on the violation's layer over its box, grown by
+# own_violation_margin (um) on each side, and keeps it in the round's later sessions.
+set own_violation_margin 0.05
+set ::own_obstructions {}
+
 # The round's start database, read once into a database of its own.
 proc start_block {} {
   global eco_start
@@ -33,7 +41,7 @@ proc start_block {} {
 rename route_session stock_route_session
 
 proc route_session {names prefix report attempt start_guides obstructions {tight {}}} {
-  global released_margin pin_reach old_path_sessions
+  global released_margin pin_reach old_path_sessions own_violation_margin
   set start_block [start_block]
   set block [ord::get_db_block]
   set old {}
@@ -66,7 +74,23 @@ proc route_session {names prefix report attempt start_guides obstructions {tight
   }
   if {[llength $own]} {
     puts "eco: [join $own {, }] routed again after $old_path_sessions sessions along the old wire, on the global route"
+    set check $::reports/$::stage.wire_check.rpt
+    set units [$block getDbUnitsPerMicron]
+    foreach violation [check_violations $check] {
+      lassign $violation type sources layer box
+      if {[llength $sources] != 1 || [lindex $sources 0] ni $own} {
+        continue
+      }
+      lassign $box left bottom right top
+      set obstruction [list $layer {*}[lmap value [list [expr {$left - $own_violation_margin}] [expr {$bottom - $own_violation_margin}] \
+        [expr {$right + $own_violation_margin}] [expr {$top + $own_violation_margin}]] { expr {round($value * $units)} }]]
+      if {$obstruction ni $::own_obstructions} {
+        lappend ::own_obstructions $obstruction
+        puts "eco: obstruction on $layer over the own violation of [lindex $sources 0] at ($left, $bottom) um"
+      }
+    }
   }
+  set obstructions [concat $obstructions $::own_obstructions]
   if {![llength $old]} {
     return [stock_route_session $names $prefix $report $attempt $start_guides $obstructions $tight]
   }
