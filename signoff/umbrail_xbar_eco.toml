@@ -61,10 +61,10 @@ figure = "hold_slack_ns"
 min = 0
 
 # REROUTED NETS
-# The rounds route only the nets whose pins changed or moved, the nets of added cells and the
-# held neighbours that the wire check released: 109 and 3 in round 1, 5 in round 2 (reports
-# eco_round1.txt and eco_round2.txt of run 14). Every other wire, the clock tree's included,
-# stays the base's.
+# Round 1 routes only its 128 stale nets, whose pins changed or moved, and the 2 held
+# neighbours that its wire check released; round 2 swaps threshold voltages in place and
+# routes none (reports eco_round1.txt and eco_round2.txt of run 17, 8200f24). Every other
+# wire, the clock tree's included, stays the base's.
 [[goal]]
 figure = "nets_rerouted"
-max = 117
+max = 130
