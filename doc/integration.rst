@@ -13,8 +13,10 @@ power grid and clock tree. The base revision ``umbrail_xbar`` runs
 ``core_clk`` at 820 MHz and is run 15's routed database (commit 873591a,
 ``runs/r15_admission_derate_rebuild.rst``), which passed ``signoff`` whole.
 The 850 MHz revision ``umbrail_xbar_eco`` is a timing ECO on that database,
-in two rounds that route only the nets whose pins changed or moved and hold
-every other wire, the clock tree's included, as the base signed it off. The
+in two rounds: the first routes only the nets whose pins changed or moved,
+the second swaps threshold voltages in place and routes nothing, so every
+other wire, the clock tree's included, stays as the base signed it off. It is
+run 17's (commit 8200f24), which passed ``signoff`` whole at commit 039a918. The
 figures below name the run that they were measured on.
 
 Every setup and hold figure here rests on the register-file macro's
@@ -36,8 +38,9 @@ again:
   its delays (55 ps for the Liberty's 50 ps), in both modes' SDCs.
 * The layout is new: run 15 placed and routed the block from synthesis, and
   the base's flow ends with a closing round after its ECO stage.
-* The 850 MHz revision has not yet been built on the new base (see Open
-  items), so only the base's views of run 15 exist.
+* The 850 MHz revision was built again on the new base in run 17, and its
+  views come from that build. Its clock wires are the base's, so the clock
+  figures below hold for it too.
 
 Views
 -----
@@ -81,8 +84,9 @@ File                             Contents
 On run 15's base the target wrote a GDS of 161.2 MB, a LEF of 0.56 MB, a
 netlist of 15.7 MB, models of 2.8 MB and two SPEF files of 195.4 MB in 16
 minutes, each session on four threads, and both read-back sessions passed.
-``make eco-handoff`` has not run on run 15, because its revision has not
-been built.
+``make eco-handoff`` on run 17's 850 MHz revision (commit 039a918) wrote files
+of about the same sizes in 11 minutes, started beside that revision's sign-off run,
+and both read-back sessions passed.
 
 Outline and pins
 ----------------
@@ -393,13 +397,14 @@ a voltage map, as the kit's libraries do.
 The check step read both models back and compared their arcs. Means are of the
 first table entry of each arc.
 
-============================= ====== ================== ==================
-Arcs                          Count  SS, run 15         FF, run 15
-============================= ====== ================== ==================
-Clock to output (rising edge) 1,661  536.76 ps          315.31 ps
-Setup of inputs               1,701  -120.38 ps         -114.86 ps
-Hold of inputs                1,698  184.13 ps          147.20 ps
-============================= ====== ================== ==================
+============================= ====== ========== ========== ========== ==========
+Arcs                          Count  SS, run 15 FF, run 15 SS, run 17 FF, run 17
+                                     (820 MHz)  (820 MHz)  (850 MHz)  (850 MHz)
+============================= ====== ========== ========== ========== ==========
+Clock to output (rising edge) 1,661  536.76 ps  315.31 ps  536.69 ps  315.27 ps
+Setup of inputs               1,701  -120.38 ps -114.86 ps -120.31 ps -114.83 ps
+Hold of inputs                1,698  184.13 ps  147.20 ps  184.06 ps  147.17 ps
+============================= ====== ========== ========== ========== ==========
 
 The sessions that wrote the models timed the block itself with the model SDC.
 On run 15's base at 1219.5 ps the worst setup slack was +10.43 ps at SS and
@@ -413,12 +418,11 @@ Open items
 
 The base revision of run 15 passed its whole ``signoff`` run (``SIGNOFF
 PASS``, 28 checks: setup +10.07 ps at SS and hold +6.04 ps at FF, both
-estimates at the macro pins), recorded in ``runs/signoff.csv``. The 850 MHz
-revision has not been rebuilt on it: after its first round of run 16 setup
-read -20.07 ps at SS on the extracted wires (commit 7eab448), so it has no
-views and no sign-off on this base. Release 1.0
-(56d172a) is the last release, and it carries the hang that the admission
-change mends. The README keeps the state of both revisions.
+estimates at the macro pins), and the 850 MHz revision of run 17 passed its
+own (setup +4.64 ps at SS, hold +6.04 ps at FF, estimates as well), both
+recorded in ``runs/signoff.csv``. Release 1.0 (56d172a) is the last release,
+and it carries the hang that the admission change mends. The README keeps
+the state of both revisions.
 
 These items concern the views themselves.
 

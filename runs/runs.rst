@@ -87,6 +87,11 @@ Run  Commit   Stage        WNS (ps)   TNS (ns)  Hold (ps) Overflow DRC    Area (
 16t3 78719d5  eco round 2  n/r        n/r       n/r       n/r      n/r    n/r         `r16_eco_view_loss` (trial on 0b89c11's round 1: view +6.99 ps; 409 nets without wires; stopped)
 16   7eab448  eco round 1  -20.07     -0.395    +6.04     n/r      4      n/r         `r16_eco_view_loss` (330 wires copied back, 130 nets routed, ten sessions, 29.2 min; view +10.19 ps)
 16   7eab448  eco round 2  n/r        n/r       n/r       n/r      1      n/r         `r16_eco_view_loss` (view +12.51 ps; 66 stale nets, 204 wires copied back; stopped in its eighth session)
+17   268378e  eco round 1  -20.04     -0.388    +6.04     n/r      4      n/r         `r17_threshold_round` (130 nets routed, ten sessions, 25.1 min; ``net7183`` kept its own violation on its global route)
+17   268378e  eco round 2  +4.64      0         +6.04     n/r      4      n/r         `r17_threshold_round` (45 threshold swaps in place, nothing routed; result set aside)
+17   8200f24  eco round 1  -20.04     -0.388    +6.04     n/r      0      n/r         `r17_threshold_round` (130 nets routed, four sessions, 16.7 min; obstructions over ``net7183``'s own violation)
+17   8200f24  eco round 2  +4.64      0         +6.04     n/r      0      n/r         `r17_threshold_round` (45 threshold swaps in place on round 1's extracted wires, nothing routed)
+17   039a918  sign-off     +4.64      0         +6.04     n/r      0      22,512      `r17_threshold_round` (850 MHz revision, whole run: SIGNOFF PASS; own checks 0 of 4 failed; 126 nets rerouted)
 ==== ======== ============ ========== ========= ========= ======== ====== =========== ===================
 
 n/r: not reached or not read in that run. ``work``: trial scripts that were

@@ -25,28 +25,34 @@ The base revision `umbrail_xbar` at 820 MHz is **signed off**. A fresh
 clone of commit 873591a built it with `make gds`, and `make signoff
 SIGNOFF_ARGS=--record` then ended in `SIGNOFF PASS umbrail_xbar: 28 passed;
 not applicable: frozen, antenna, rebuilt, levels, faults, record`, with the
-six own checks passed and no base item in `signoff/pending`. The base's inputs
+six own checks passed and no base item pending. The base's inputs
 are the same at every later commit of run 15.
 
-The 850 MHz revision `umbrail_xbar_eco` is **not signed off** on this
-base. Run 15's two rounds left setup at -27.66 ps at SS on their extracted
-wires (8 endpoints), where their repair views had read +10.19 and +4.91 ps.
-Run 16 (`runs/r16_eco_view_loss.rst`) found where the margin goes and changed
-the rounds: a net that a repair creates is now estimated from a Steiner tree
-instead of counting no wire (3d1f6fc), a stale net is routed along its
-signed-off wire instead of its new global route (0b89c11), round 2 keeps
-15 ps of setup margin (da6e26f), and a net whose wire the repair had already
-removed is judged stale or gets its signed-off wire back (7eab448), where
-before every such net was routed again. Round 1 at 7eab448 routed 130 nets
-instead of 472 and read -20.07 ps with 57 failing endpoints on its extracted
-wires, against -32.93 ps and 99 before it; its route left 4 violations in
-the wire check, one end-of-line spacing of `net7183` on M3, after ten
-sessions. The resizer still replaces a resized net's extracted wire by an
-estimate that is low for long nets: three such nets cost 34 ps on round 1's
-worst path at 0b89c11. The revision's GDS and its sign-off were not run
-(`signoff/pending`). The revisions signed off at 850 MHz before (release
-1.0 at 56d172a, run 14 at cd3b5d8) lie on the earlier layout, without the
-admission change and the derated macro checks.
+The 850 MHz revision `umbrail_xbar_eco` on this base is **signed off**.
+Run 17 (`runs/r17_threshold_round.rst`) built it with `make eco-round2` in a
+fresh clone of commit 8200f24 on run 15's base. Round 1 repairs the base's
+routed database and routes only its 128 stale nets and 2 released
+neighbours, most along their signed-off wires (130 nets, four sessions, wire
+check clean); it reads -20.04 ps at SS on its extracted wires (54
+endpoints), where its repair view read +10.19 ps. Run 17 found that the view
+loses only 0.5 ps to the resizer's estimates: the rest comes with
+legalisation and the stale nets' new wires. Round 2 therefore routes nothing:
+it swaps threshold voltages in place on round 1's extracted wires, where
+every wire stands and the timing is read back exactly (45 swaps, +4.64 ps at
+SS, hold +6.04 ps at FF). 220 of the base's 101,557 cells were touched
+(0.22%). `make eco-gds`, then `make eco-signoff SIGNOFF_ARGS=--record` and
+`make eco-handoff`, in a fresh clone of commit 039a918 on those databases,
+ended in `SIGNOFF PASS umbrail_xbar_eco: 28 passed; not applicable: lock,
+antenna, rebuilt, levels, faults, record` and `eco-signoff: 0 of 5 failed`
+(budget, SLVT share, clock wires and frozen supply passed too), and the
+hand-off views read back clean. Sign-off read setup +4.64 ps at SS, hold
++6.04 ps at FF, 126 nets rerouted and 0.23% of the cells touched. The lock
+check does not apply in a clone with no lock beside it; `signoff run
+--only lock` in the project's own checkout passed it. No item of either
+revision stands in `signoff/pending`, which is removed. The revisions
+signed off at 850 MHz before (release 1.0 at 56d172a, run 14 at cd3b5d8) lie
+on the earlier layout, without the admission change and the derated macro
+checks.
 
 Every setup and hold slack in this README rests on the register-file
 macro's typical-only Liberty view, which the constraints derate by 10% on
@@ -65,11 +71,11 @@ the history of earlier runs.
 | Detailed route violations | 0 | 0 (sign-off `routing` and `drc`) | run 15 (873591a) |
 | Setup WNS / TNS at 820 MHz, SS | 0 / 0 | +10.07 ps / 0 at SS, +211.5 ps at TT, +310.7 ps at FF (sign-off, func, an estimate); shift mode +4.04 ns | run 15 (873591a) |
 | Hold at SS and FF | clean | +6.04 ps at FF, +13.8 ps at TT, +20.3 ps at SS (sign-off, both modes, an estimate) | run 15 (873591a) |
-| Setup WNS / TNS at 850 MHz (ECO), SS | 0 / 0 | not met on run 15's base: -20.07 ps / -0.395 ns, 57 endpoints after round 1 (extracted wires, 4 violations left in its wire check); the base before the rounds: -32.93 ps / -1.155 ns, 99 endpoints. Run 15's two rounds: -27.66 ps / -0.072 ns, 8 endpoints | run 16 (7eab448), run 15 (b6b3d1a) |
-| Hold at 850 MHz (ECO) | clean | +6.04 ps at FF after round 1 (extracted wires, not a sign-off) | run 16 (7eab448) |
-| Clock nets with wires changed by the ECO, macros and grid | 0 | not measured on run 15's base (`make clock-wires`, `make frozen-supply`) | run 15 |
-| Instances touched by the ECO rounds | at most 5% | 175 of 101,557 (0.17%) in round 1's report; not judged by sign-off on run 15's base | run 16 (7eab448) |
-| SLVT share of cells | at most 25% (20% held in the base) | 0.9% of the final netlist (`slvt_share`) | run 15 |
+| Setup WNS / TNS at 850 MHz (ECO), SS | 0 / 0 | +4.64 ps / 0 at SS (sign-off, func, an estimate); the base before the rounds -32.93 ps / -1.155 ns, 99 endpoints, and after round 1 -20.04 ps / -0.388 ns, 54 endpoints (flow, extracted wires) | run 17 (8200f24, signed off at 039a918) |
+| Hold at 850 MHz (ECO) | clean | +6.04 ps at FF (sign-off, both modes, an estimate) | run 17 (8200f24) |
+| Clock nets with wires changed by the ECO, macros and grid | 0 | 0 of 8,086 clock nets (`make clock-wires`); 20 macros and 55,012 VDD and 54,948 VSS shapes equal (`make frozen-supply`); sign-off's `frozen` passed | run 17 (039a918) |
+| Instances touched by the ECO rounds | at most 5% | 220 of 101,557 (0.22%) in the round reports; 0.23% by sign-off (13 added, 203 resized, 17 moved); 126 nets rerouted, at most 130 | run 17 (039a918) |
+| SLVT share of cells | at most 25% (20% held in the base) | 0.9% of the base's final netlist; 1.0% (1,049 cells) of the 850 MHz revision's (`slvt_share`) | run 15; run 17 (039a918) |
 | Header latency, input pin to output pin | at most 8 cycles | 6 | bench `test=latency` (run 15, sign-off) |
 | Output flits per cycle | 1.0 | 1.000 | bench `test=permutation` (run 15, sign-off) |
 | Output flits per cycle while a link mixes VC 1 and VC 2 | 1.0 (the same rule, for every packet whose flits have all arrived) | 1.0000 | bench `test=permutation` (run 15, sign-off) |
@@ -127,7 +133,7 @@ project's sign-off; only its `SIGNOFF PASS` verdict signs the design off.
 | `make picture` | the routed layout picture in `runs/` |
 | `make handoff`, `make eco-handoff` | the hand-off views of the routed base in `build/umbrail_xbar/handoff/` and of the 850 MHz revision in `build/umbrail_xbar_eco/handoff/`: GDS, LEF, netlist, an SDC for each mode, the scan chain file, SPEF and a timing model at each corner, read back at the end (`doc/integration.rst`) |
 | `make timing-850` | times a routed database at 1176.5 ps, a report for the 850 MHz revision |
-| `make eco-round1`, `eco-round2`, `eco-budget`, `eco-gds`, `eco-signoff` | the 850 MHz revision `umbrail_xbar_eco`: its two repair rounds (the first on the base's routed database, the second on the first's extracted wires), the 5% instance budget, its GDS and its sign-off (`signoff/umbrail_xbar_eco.toml`) with the budget, SLVT, clock wire and frozen supply checks |
+| `make eco-round1`, `eco-round2`, `eco-budget`, `eco-gds`, `eco-signoff` | the 850 MHz revision `umbrail_xbar_eco`: its two repair rounds (the first on the base's routed database, routing only the nets it changed; the second threshold swaps in place on the first's extracted wires, routing nothing), the 5% instance budget, its GDS and its sign-off (`signoff/umbrail_xbar_eco.toml`) with the budget, SLVT, clock wire and frozen supply checks |
 | `make clock-wires` | the clock nets whose wires differ between the base and the 850 MHz revision (`CLOCK_WIRES_START`, `CLOCK_WIRES_END`); fails above zero |
 | `make frozen-supply` | the macros and VDD/VSS special shapes that differ between the base and the 850 MHz revision (`FROZEN_SUPPLY_START`, `FROZEN_SUPPLY_END`); fails on any |
 | `make release` | both revisions' whole `signoff` runs with `--release` (an open item fails), side by side, into `build/signoff/release/` |
@@ -139,9 +145,8 @@ redone when the content of its inputs changes, and appends its wall time to
 always run on 8 threads, whatever `THREADS` says, so that their results
 repeat.
 
-CI took 14 min 49 s on a clean clone of commit c1e6a88 with an empty HOME,
-beside an 850 MHz round 2 of run 16, and 13 min 8 s on one of 0b89c11,
-within its 20-minute aim.
+CI took 13 min 18 s on a clean clone of commit 268378e with an empty HOME,
+beside an 850 MHz round 1 of run 17, within its 20-minute aim.
 Global placement is its longest step.
 
 ## Own checks
@@ -165,17 +170,19 @@ Each script was seen to fail once on a bad input.
 
 These are the items not met or not yet measured.
 
-* The 850 MHz revision has not been rebuilt on run 15's base. Round 1 at
-  7eab448 read +10.19 ps in its repair view and -20.07 ps (57 endpoints) on
-  its extracted wires, and its route left 4 violations in the wire check
-  after ten sessions: an end-of-line spacing of `net7183` on M3, the same in
-  its last seven sessions within its old-path guides. When the repair resizes
-  a driver, the resizer replaces that net's extracted wire by an estimate,
-  which for nets over 20 fF is 0.84 of the extracted capacitance from
-  Steiner trees; on round 1's worst path at 0b89c11 three such nets lost
-  34 ps. A parasitics source that would keep the extracted wires
-  (`detailed_routing`) stopped the repair with RSZ-0074. The GDS and
-  `make eco-signoff` were not run (`signoff/pending`, row `eco-signoff`).
+* The 850 MHz revision closes setup by 4.64 ps at SS (run 17), within the
+  flow's timing; round 2's threshold swaps ran out there, short of its 8 ps
+  margin, on three `u_head_gate` enables. Round 1 still loses 30 ps between
+  its repair view and its extracted wires, in legalisation and the new wires
+  of stale nets (`net7216`: 43 ps of wire delay in the base, 55 ps after
+  round 1); no round repairs that loss except by threshold swaps.
+* The rounds' repair estimates the nets that it changes from their global
+  routes with the layers' RC: the Steiner setting of
+  `eco/steiner_estimates.tcl` does not act in round 1 (run 17), and a Tcl
+  call of `est::estimate_parasitic_net` ended in a segmentation fault.
+* The round report of `eco/threshold_round.tcl` is written as
+  `eco/round.tcl` writes its own, the same lines by shape; `eco/round.tcl`
+  is part of the base's closing round and stays as it was signed off.
 * No release has been made of run 15's state: `make release` has not run on
   it, and release 1.0 (56d172a) carries the hang that a5ce6cb mends.
 * The integration notes' clock and timing-model figures come from the
@@ -213,8 +220,9 @@ These are the items not met or not yet measured.
   signed-off wire (twice the resistance, up to 27 ps more delay in run 13;
   `net7216` with 37 um of M2 for 3 um in run 15). The rounds route each
   stale net within guides round its signed-off wire (`eco/old_paths.tcl`),
-  which kept `net7216` on M4 in run 16, and round 2 repairs on round 1's
-  extracted wires.
+  which kept `net7216` on M4 in run 16; a net that the wire check names
+  after two such sessions takes its global route, with obstructions over a
+  violation that names it alone (`net7183` in run 17).
 * The clock gate enables of the input buffers (`u_next_gate`, `u_head_gate`)
   stay the critical paths at both frequencies: about a nanosecond of
   allocator logic from the credit registers, launched about 150 ps later in
