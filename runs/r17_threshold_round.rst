@@ -153,4 +153,4 @@ added, 203 resized and 17 moved against the base (0.23%). Its whole run took
 it; ``signoff run --only lock`` in the project's checkout passed.
 
 CI of 268378e passed in 13 min 18 s (4 passed, 0 failed), beside the first
-chain's round 1.
+chain's round 1, and CI of f0ba1ea in 13 min 48 s.

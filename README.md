@@ -145,8 +145,9 @@ redone when the content of its inputs changes, and appends its wall time to
 always run on 8 threads, whatever `THREADS` says, so that their results
 repeat.
 
-CI took 13 min 18 s on a clean clone of commit 268378e with an empty HOME,
-beside an 850 MHz round 1 of run 17, within its 20-minute aim.
+CI took 13 min 48 s on a clean clone of commit f0ba1ea with an empty HOME,
+and 13 min 18 s on one of 268378e beside an 850 MHz round 1 of run 17,
+within its 20-minute aim.
 Global placement is its longest step.
 
 ## Own checks
